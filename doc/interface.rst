@@ -1,0 +1,254 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Ports, registers and transfer rules
+.. ----------------------------------------------------------------------------
+
+=======================================
+Gypsophila-LLE Ports and Registers
+=======================================
+
+1. Ports
+========
+
+The block has the ports below. Pin sides are those of the hardened layout.
+
+=============== === ===== ========= ==== =====================================
+Port            Dir Width Clock     Side Function
+=============== === ===== ========= ==== =====================================
+``clk``         in  1               N    Core clock, 125 MHz
+``rst_n``       in  1     async     N    Core reset, active low
+``pix_valid``   in  1     clk       N    Pixel pair valid
+``pix_data``    in  16    clk       N    [7:0] even column, [15:8] odd column
+``pix_sof``     in  1     clk       N    With the first pair of a frame
+``pix_eol``     in  1     clk       N    With the last pair of a row
+``pix_eof``     in  1     clk       N    With the last pair of a frame
+``prof_tvalid`` out 1     clk       E    AXI4-Stream valid
+``prof_tready`` in  1     clk       E    AXI4-Stream ready
+``prof_tdata``  out 64    clk       E    Two points, see the specification
+``prof_tlast``  out 1     clk       E    Last beat of a profile (beat 511)
+``prof_tuser``  out 1     clk       E    First beat of a profile (beat 0)
+``reg_clk``     in  1               W    Register clock, 25 MHz
+``reg_rst_n``   in  1     async     W    Register-port reset, active low
+``reg_req``     in  1     reg_clk   W    Request, four-phase
+``reg_we``      in  1     reg_clk   W    Write when high, read when low
+``reg_addr``    in  14    reg_clk   W    32-bit word address
+``reg_wdata``   in  32    reg_clk   W    Write data
+``reg_ack``     out 1     reg_clk   W    Acknowledge, four-phase
+``reg_rdata``   out 32    reg_clk   W    Read data, valid while reg_ack is high
+``test_mode``   in  1     static    S    DFT mode
+``scan_en``     in  1     static    S    Scan shift enable
+``scan_in``     in  16    clk       S    Chain inputs (chain 15 on reg_clk)
+``scan_out``    out 16    clk       S    Chain outputs (chain 15 on reg_clk)
+=============== === ===== ========= ==== =====================================
+
+2. Pixel stream
+===============
+
+A pair is accepted in every ``clk`` cycle in which ``pix_valid`` is high.
+There is no backpressure. ``pix_sof``, ``pix_eol`` and ``pix_eof`` are read
+only in cycles with ``pix_valid`` high. The readout normally sends the rows of
+a frame back to back and leaves at least one row time (512 cycles) idle after
+each frame, but ``pix_valid`` may also be low between any two pairs.
+
+A frame has R rows, with R from 8 to 1,024, and each row has exactly 512
+pairs. The markers must appear as follows:
+
+* ``pix_sof`` with pair 0 of row 0, and on no other pair;
+* ``pix_eol`` with pair 511 of every row, and on no other pair;
+* ``pix_eof`` with pair 511 of the last row, together with ``pix_eol``.
+
+The pixel input checks each accepted pair against these rules and reacts as
+the table below states. "Dropped" means that the rest of the frame is ignored
+until the next ``pix_sof``. A dropped frame gives no profile, and any
+candidates that it has already written are cleared by a sweep of the
+candidate table before the next frame can update it.
+
+================================================= ======================= =====
+Condition                                         Flag set                Frame
+================================================= ======================= =====
+``pix_sof`` on a pair while a frame is open       ``MARKER_ERR``          The open frame is dropped, a new one starts
+``pix_eol`` on a pair other than 511              ``LINE_ERR``            Dropped
+Pair 511 without ``pix_eol``                      ``LINE_ERR``            Dropped
+``pix_eof`` without ``pix_eol``                   ``MARKER_ERR``          Dropped
+``pix_eof`` with fewer than 8 rows                ``MARKER_ERR``          Dropped
+Pair of row 1,024 (no ``pix_eof`` by row 1,023)   ``MARKER_ERR``          Dropped
+Pair without ``pix_sof`` after a good ``pix_eof`` ``MARKER_ERR``          Ignored until ``pix_sof``
+Pair without ``pix_sof`` after a reset or a drop  none                    Ignored until ``pix_sof``
+================================================= ======================= =====
+
+A ``pix_sof`` always starts a new frame at row 0, pair 0, also when the same
+pair breaks another rule of the table. The checks of that pair then apply to
+the new frame.
+
+3. Profile stream
+=================
+
+The block is an AXI4-Stream master. Each profile is 512 beats, in column
+order, with ``prof_tuser`` on beat 0 and ``prof_tlast`` on beat 511. Once
+``prof_tvalid`` is high it stays high, with the beat unchanged, until
+``prof_tready`` is high. ``prof_tready`` may be held low for any time.
+
+The candidate table is single-buffered. If ``prof_tready`` holds the ranking
+back until the next frame makes its first candidate update (after its first
+six rows), that frame is skipped whole and ``STATUS.OVERFLOW`` is set. The
+stream never carries a mixed profile. At the smallest ROI (8 rows) this
+happens after about 3,070 cycles with ``prof_tready`` low.
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+Registers are 32-bit words addressed by ``reg_addr``. Bits that a register
+does not define read 0 and ignore writes. Addresses that are not listed read
+0, ignore writes, and are acknowledged like any other access.
+
+4.2 Map
+-------
+
+The register map is listed below. Configuration registers (type SH) are
+shadow registers: a write changes the shadow set, and a read returns it.
+
+======== ============ ==== ======= ============================================
+Address  Name         Type Reset   Bits and function
+======== ============ ==== ======= ============================================
+0x0000   ID           RO   4C4C4501 Block identifier
+0x0001   STATUS       W1C  0       [0] LINE_ERR, [1] MARKER_ERR, [2] OVERFLOW,
+                                   sticky, cleared by writing 1; [3] ARMED
+                                   (read only)
+0x0002   COMMIT       WO   0       [0] 1 arms the shadow set, reads 0
+0x0003   PROFILES     RO   0       Profiles sent, wraps at 2^32
+0x0010   KG0          SH   545     [11:0] G0, s12.11
+0x0011   KG1          SH   436     [11:0] G1
+0x0012   KG2          SH   224     [11:0] G2
+0x0013   KG3          SH   74      [11:0] G3
+0x0015   KD1          SH   194     [11:0] D1
+0x0016   KD2          SH   199     [11:0] D2
+0x0017   KD3          SH   98      [11:0] D3
+0x0018   KE0          SH   0xF0E   [11:0] E0 (-242)
+0x0019   KE1          SH   0xF94   [11:0] E1 (-108)
+0x001A   KE2          SH   77      [11:0] E2
+0x001B   KE3          SH   98      [11:0] E3
+0x0020   THRESHOLD    SH   64      [15:0] lambda threshold, u16.4
+0x0021   WS           SH   4       [7:0] strength weight
+0x0022   WP           SH   1       [7:0] previous-profile weight
+0x0023   WJ           SH   2       [7:0] jump weight
+0x0024   CAPP         SH   256     [9:0] previous-profile distance cap, 1/32 px
+0x0025   CAPJ         SH   256     [9:0] jump distance cap, 1/32 px
+0x0026   MINSCORE     SH   0       [20:0] minimum score, s21
+0x0027   CALMODE      SH   0       [0] 1 applies the calibration polynomials
+0x1000   CAL window   RW   none    Calibration coefficients, see 4.4
+to
+0x1FFF
+======== ============ ==== ======= ============================================
+
+4.3 Shadow set and commit
+-------------------------
+
+The filters, the solver and the ranking use the active set, which the
+shadow set replaces whole at the start of a frame. The rules are:
+
+* A write to COMMIT with bit 0 set sets ARMED.
+* A write to any SH register clears ARMED.
+* A pair with ``pix_sof`` accepted while ARMED is set copies the whole shadow
+  set to the active set and clears ARMED. ARMED is taken as it was at the
+  start of that cycle, and the copy takes the shadow values from before any
+  write in the same cycle.
+* A COMMIT in the same cycle as such a ``pix_sof`` sets ARMED again, for the
+  next frame.
+
+A frame therefore never sees part of a set, and a host that writes after a
+commit must commit again. The ranking of a frame copies its weights when it
+starts, within 100 cycles of the frame's last pair and before the next
+``pix_sof`` can arrive, so it uses the set that was active during its frame.
+
+4.4 Calibration window
+----------------------
+
+Each column has six coefficients (ax, bx, cx, az, bz, cz, each s16). Pair q
+(columns 2q and 2q+1) occupies word addresses 0x1000 + 8q + j:
+
+=== ================== ==================
+j   Bits [31:16]       Bits [15:0]
+=== ================== ==================
+0   bx of column 2q    ax of column 2q
+1   az of column 2q    cx of column 2q
+2   cz of column 2q    bz of column 2q
+3   bx of column 2q+1  ax of column 2q+1
+4   az of column 2q+1  cx of column 2q+1
+5   cz of column 2q+1  bz of column 2q+1
+6-7 reserved           reserved
+=== ================== ==================
+
+The coefficients are held in three single-port SRAMs, which are not cleared
+by a reset. The calibration pass reads them during the ranking. A register
+access to the window waits, without being acknowledged, until the pass has
+finished with the memories, and then completes. The ranking is never delayed
+by a register access. A write therefore always falls between two calibration
+passes and applies to every column of the next profile. Reserved words read 0 and ignore writes.
+
+5. Register handshake
+=====================
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. These must stay stable while ``reg_req`` is high.
+2. The block performs the access in the core domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid from the edge that raises ``reg_ack``
+   until ``reg_ack`` falls.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again once it
+   has seen ``reg_ack`` low.
+
+Cycle by cycle, with S the ``reg_clk`` edge that first samples ``reg_req``
+high: the request is captured at S, reaches the core after its two-flop
+synchronizer (two or three ``clk`` cycles), and is performed in the next
+``clk`` cycle. The completion returns through a two-flop synchronizer in the
+``reg_clk`` domain, and ``reg_ack`` rises two or three ``reg_clk`` cycles
+after the core completes. A register access outside the calibration window
+takes 4 to 5 ``reg_clk`` cycles from S to ``reg_ack``. ``reg_ack`` falls 3 to
+4 ``reg_clk`` cycles after the edge that first samples ``reg_req`` low.
+
+The address, data and write enable held for the core, and the read data held
+for ``reg_rdata``, have no reset, and each side keeps them unchanged until the
+other side has seen the request or completion fall. A reset of one side
+therefore never changes an access that the other side is performing.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own clock. In ``test_mode`` the synchronizer is bypassed
+and the port drives the reset directly. Each reset must be held low for at
+least 4 cycles of its own clock, with that clock running.
+
+6.1 Core reset
+--------------
+
+While ``rst_n`` is low (and for 2 ``clk`` cycles after it rises), the pixel
+input accepts no pair, ``prof_tvalid`` is low, and no register access is
+performed or acknowledged. A register request that is pending in the
+``reg_clk`` domain waits and is performed after the core reset ends, on the
+reset values of the registers. The core starts its first access 20 cycles
+after the reset ends, so that read data held for the register port never
+changes while it is being captured. Note that a request is seen as a level:
+if ``reg_req`` is still high when the core reset ends, even after ``reg_ack``,
+the access is performed again on the reset values.
+
+After the core reset ends, the configuration, status and counters hold their
+reset values, and a sweep of 512 cycles clears the candidate table and the
+valid bits of the previous profile. The pixel input waits for ``pix_sof``
+without flagging an error. A frame may start in the first cycle after the
+reset ends, because its first candidate update comes at least 3,072 cycles
+later, after the sweep. The calibration coefficients are kept.
+
+6.2 Register-port reset
+-----------------------
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is captured.
+The core keeps running frames. An access that the core has already seen is
+completed whole in the core domain, and the completion is dropped by the
+register port. An access that the core has not yet seen is either completed
+whole or not performed at all. After the reset ends, a new request waits
+until the core has finished any access in flight, and is then performed.

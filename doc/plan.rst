@@ -1,0 +1,196 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    Implementation plan, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=====================================
+Gypsophila-LLE Implementation Plan
+=====================================
+
+1. Level and sign-off
+=====================
+
+The block is implemented as one flat level, ``lle``, with the configuration
+``signoff/lle.toml`` and the limits ``signoff/lle.limits.toml``. At about
+105,000 cells it fits one sign-off run on this machine, so no partition is
+hardened. Flat timing across a hierarchy therefore does not apply.
+
+2. Clocking
+===========
+
+2.1 Clocks
+----------
+
+``clk`` (8.0 ns) clocks the datapath, the SRAMs and the register file.
+``reg_clk`` (40.0 ns) clocks only ``lle_regport``. The two are asynchronous.
+In scan shift both run at 40.0 ns.
+
+2.2 Clock tree
+--------------
+
+``clk`` enters at the centre of the north edge, in the gap between the third
+and fourth row-buffer macros. The tree is built from two buffer sizes and one
+inverter size, and ``sg13g2_slgcp_1`` is the only clock gate. The insertion
+delay must stay at or below 3.0 ns and the skew at or below 0.6 ns over every
+sink of ``clk``, SRAM clock pins included, at every corner. The chip balances
+the readout and the packetizer to 3.0 ns, so the block's own insertion must
+not exceed it. The SRAM clock pins may lead their launch and capture
+registers by up to 0.3 ns. The lead improves both the SRAM read path and the
+hold at the SRAM inputs.
+
+2.3 Clock gating
+----------------
+
+Each unit gates its own clock with one ``lle_clkgate``. The enable follows the
+unit's own work in flight, as listed below.
+
+============== ================================================================
+Unit           Clock enabled while
+============== ================================================================
+lle_pixin      A frame is open, or a pair is accepted
+lle_linebuf    A pair is in its pipeline
+lle_conv       A pair or a flush is in its pipeline
+lle_ridge      A window or an abort is in its pipeline
+lle_cand       An update, a sweep or a ranking read is in progress
+lle_rank       A ranking pass or the reset sweep is in progress
+lle_calib      A beat or a window access is in progress
+lle_axis_out   A beat is held or in flight
+============== ================================================================
+
+Every enable is also high while the core reset is asserted, so that the
+registers see clock edges during reset. ``scan_en`` drives the test enable of
+every gate, so the gates are transparent in scan shift.
+
+2.4 Crossings and resets
+------------------------
+
+The register port crosses between the clocks with a four-phase handshake and
+held payload (interface, section 5). The request and the completion each
+pass a two-flop synchronizer. Every path between the two clocks, and the
+asynchronous reset inputs, are bounded by ``set_max_delay
+-ignore_clock_latency`` of 8.0 ns, one core period, with the hold check
+removed.
+
+Each reset is asserted asynchronously and released through ``lle_rst_sync``
+in its own domain. In test mode the synchronizer is bypassed.
+
+3. Test
+=======
+
+Every flip-flop is a scan flop. There are sixteen chains. Chains 0 to 14 hold
+the ``clk`` domain, balanced to within one flop, and chain 15 holds the
+``reg_clk`` domain, so no chain crosses clocks. The chains are stitched after
+global placement in placement order. No chain ends on the first stage of a
+synchronizer. The memory enables of every SRAM are forced off while
+``scan_en`` is high.
+
+4. Memories
+===========
+
+The thirteen macros are listed below, with their areas from the kit's LEF
+views (1.584 mm2 in total).
+
+================= ================================= ===== ================ ============
+Use               Macro                             Count Size (um)        Instances
+================= ================================= ===== ================ ============
+Row buffer        RM_IHPSG13_2P_512x16_c2_bm_bist   6     402.61 x 219.77  u_linebuf.g_row[*]
+Candidate table   RM_IHPSG13_2P_512x32_c2_bm_bist   3     685.49 x 219.77  u_cand.g_bank[*]
+Previous profile  RM_IHPSG13_2P_512x32_c2_bm_bist   1     685.49 x 219.77  u_rank.u_prev
+Calibration       RM_IHPSG13_1P_512x64_c2_bm_bist   3     784.48 x 191.34  u_calib.g_bank[*]
+================= ================================= ===== ================ ============
+
+At the slow corner an SRAM gives read data 6.4 to 6.7 ns after its clock, so
+every SRAM output is captured by a register with no logic in front of it, and
+every SRAM input is driven straight from a register. Its inputs need 0.85 ns
+of hold (1.05 ns on the data and mask pins of the 512x64) at the slow corner.
+Delay cells are excluded, so the rest of the hold is met with buffers at the
+pin edges, which the area budget includes.
+
+5. Floorplan
+============
+
+The die is a 3:2 rectangle, under 7 mm2, at 62% utilization measured as
+(standard-cell area + macro area) / core area on the final layout. The macros
+are placed along the edges with their pin edges facing the logic that uses
+them, so that the data flows from north to south and then east.
+
+================= ====== ========================= =============================
+Group             Edge   Orientation               Placement
+================= ====== ========================= =============================
+Row buffer, 6     north  pins south                One row centred on the die,
+                                                   80 um gap for ``clk`` and the
+                                                   pixel pins
+Candidate table   south  pins north                West and centre of the south
+                                                   edge
+Calibration, 1    south  pins north                East end of the south edge
+Calibration, 2    east   rotated, pins west        Above the south-east one,
+                                                   with a window for the
+                                                   profile pins
+Previous profile  west   rotated, pins east        South part of the west edge,
+                                                   register pins above it
+================= ====== ========================= =============================
+
+The line buffer's capture registers lie just below the row macros, with the
+vertical filters below them. The horizontal filters and the two ridge solvers
+fill the centre. The candidate update lies above the candidate table, the
+ranking between the candidate table and the previous-profile macro, and the
+calibration and output in the south-east. Macro halos are 40 um. Gaps between
+macros are either routing channels of at least 40 um, or the macros abut.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
+that also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that carry
+the block's supply pins. TopMetal2 is left to the chip.
+
+6. Budgets
+==========
+
+6.1 Area
+--------
+
+The clock tree, timing repair and hold buffers add 15 to 20% to the
+synthesized cell area. The core is therefore sized from the synthesized
+standard-cell area times 1.2, plus the macro area, at 62%:
+
+.. code-block:: text
+
+   core area = (1.2 x synthesized cell area + 1.584 mm2) / 0.62
+
+With a die of 7 mm2 at most and the core ring inside it, about 2.2 mm2 of
+synthesized cells is the most that fits. Area, not cell count, is the binding
+size budget.
+
+6.2 Latency
+-----------
+
+The candidate table is read by the ranking only after the last update of a
+frame, so the latency from the last pixel pair to the last output beat is the
+pipeline's latency plus 511 cycles of ranking reads. The budgets of the units
+are listed below.
+
+================ ======= =====================================================
+Unit             Cycles  Note
+================ ======= =====================================================
+lle_pixin        2
+lle_linebuf      3
+lle_conv         12      Plus the flush of the last pairs
+lle_ridge        40
+lle_cand         4
+lle_rank         6       Plus 511 cycles of reads
+lle_calib        10
+lle_axis_out     2
+Total            79      590 cycles with the reads, against 600
+================ ======= =====================================================
+
+The ranking starts about 61 cycles after the last pixel pair and its last beat
+leaves about 590 cycles after it. The next frame's ``pix_sof`` can come 513
+cycles after the last pair, so the ranking overlaps the next frame's first
+rows. The table is idle during those rows (centre rows start at 3), so the two
+never meet.
+
+6.3 Overflow bound
+------------------
+
+At the smallest ROI (8 rows) the next frame first updates the table after its
+first six rows and one pair, 512 + 6 x 512 + about 60 cycles after the
+previous frame's last pair. The ranking needs about 590 of these cycles, so
+``prof_tready`` can be low for about 3,070 cycles before the next frame must
+be skipped.
