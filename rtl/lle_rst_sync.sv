@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// lle_rst_sync.sv    Reset synchronizer with test bypass
+// ----------------------------------------------------------------------------
+
+module lle_rst_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // The tester drives the reset directly in test mode.
+  assign rst_out_n = test_mode ? rst_in_n : held;
+
+endmodule
