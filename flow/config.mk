@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# config.mk    Flow settings of lle, by stage
+# ----------------------------------------------------------------------------
+# LLE_ROOT and LLE_BUILD come from the project's Makefile.
+export DESIGN_NAME     = lle
+export DESIGN_NICKNAME = lle
+export PLATFORM        = ihp-sg13g2
+
+export LLE_TECH_DIR      = $(LLE_BUILD)/tech
+export LLE_FLOORPLAN_DIR = $(LLE_BUILD)/floorplan
+export LLE_FLOW_SDC      = $(LLE_ROOT)/constraints/lle_flow.sdc
+export LLE_SCAN_REPORT   = $(LLE_BUILD)/place/scan_chains.txt
+
+include $(LLE_TECH_DIR)/tech.mk
+include $(LLE_FLOORPLAN_DIR)/floorplan.mk
+
+# ============================================================================
+# Views and corners
+# ============================================================================
+export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
+export ADDITIONAL_GDS  = $(TECH_MACRO_GDS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(TECH_SLOW_LIB_FILES)
+export FAST_LIB_FILES  = $(TECH_FAST_LIB_FILES)
+export LIB_FILES       = $(TECH_SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The netlist is synthesized ahead of the flow and laid into its results.
+export VERILOG_FILES = $(LLE_BUILD)/synth/lle.v
+export SDC_FILE      = $(LLE_FLOW_SDC)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export POST_FLOORPLAN_TCL  = $(LLE_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS      = $(LLE_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LLE_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO    = 40 40
+export TAPCELL_TCL         = $(LLE_ROOT)/flow/rows.tcl
+export PDN_TCL             = $(LLE_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS         = $(LLE_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(LLE_ROOT)/flow/fastroute.tcl
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLE_ROOT)/flow/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The Liberty fanout limit of 8 binds the tree's leaves as well.
+export CTS_BUF_LIST           = $(TECH_CLOCK_BUFFERS)
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LLE_ROOT)/flow/post_cts.tcl
+
+# SRAM inputs need about 0.85 ns of hold at the slow corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Fill without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan.py    Die, macro slots and pin regions of lle
+# ----------------------------------------------------------------------------
+"""Sizes the die from the synthesized netlist and lays out the SRAM groups
+along its edges. Writes floorplan.mk (die and core for the flow), macros.tcl
+(slots by group, which the macro placement hook fills by query), pins.tcl
+(pin regions), grid.tcl (strap geometry for the power grid) and
+floorplan.json (the targets that check_floorplan.py holds the layout to)."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+# ============================================================================
+# Targets
+# ============================================================================
+UTILIZATION = 0.62                 # (cells + macros) / core on the final layout
+GROWTH = 1.2                       # clock tree, repair and hold buffers
+ASPECT = 1.5                       # die width / height
+ASPECT_LIMITS = (1.49, 1.51)
+DIE_LIMIT_UM2 = 7.0e6
+FIRST_DIE = (3150.0, 2100.0)       # before the first synthesis
+
+# ============================================================================
+# Grid and spacing (um)
+# ============================================================================
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+MARGIN_X = 21 * SITE_WIDTH         # die edge to core, room for pin escapes
+MARGIN_Y = 3 * ROW_HEIGHT
+HALO = 40.0                        # rows are cut this far around every macro
+CHANNEL = 40.0                     # least gap between macros that are not abutted
+CLOCK_GAP = 80.0                   # between the third and fourth row buffer
+PROFILE_WINDOW = 100.0             # least east-edge window for the profile pins
+PIN_INSET = 10.0                   # pins keep this far from a region's ends
+
+# ============================================================================
+# Power grid straps (TopMetal1, VSS then VDD in each pitch)
+# ============================================================================
+STRAP_WIDTH = 4.0
+STRAP_SPACING = 4.0
+STRAP_PITCH = 75.6
+SUPPLY_NETS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+
+# ============================================================================
+# Macro groups
+# ============================================================================
+# Each group is found by master and instance name; the slot index is the
+# generate index in the name. facing is the side of the macro's pin edge.
+GROUPS = {
+    "row_buffer": {
+        "master": "RM_IHPSG13_2P_512x16_c2_bm_bist",
+        "pattern": r"^u_linebuf\.g_row\[(\d+)\]\.u_ram\.u_macro$",
+        "count": 6, "edge": "north", "facing": "south",
+    },
+    "candidate_table": {
+        "master": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+        "pattern": r"^u_cand\.g_bank\[(\d+)\]\.u_ram\.u_macro$",
+        "count": 3, "edge": "south", "facing": "north",
+    },
+    "previous_profile": {
+        "master": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+        "pattern": r"^u_rank\.u_prev\.u_macro$",
+        "count": 1, "edge": "west", "facing": "east",
+    },
+    "calibration": {
+        "master": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+        "pattern": r"^u_calib\.g_bank\[(\d+)\]\.u_ram\.u_macro$",
+        "count": 3, "edge": "south east", "facing": "north west",
+    },
+}
+
+# Orientations tried for a wanted pin side, in this order
+ORIENTS = ["R0", "MX", "R90", "R270", "R180", "MY", "MXR90", "MYR90"]
+
+# ============================================================================
+# Pin groups (regions are filled in from the macro layout)
+# ============================================================================
+PIN_GROUPS = {
+    "pixel": {"side": "north", "ports": ["rst_n", "pix_valid", "pix_data[*]", "pix_sof", "pix_eol", "pix_eof"]},
+    "profile": {"side": "east", "ports": ["prof_tvalid", "prof_tready", "prof_tdata[*]", "prof_tlast", "prof_tuser"]},
+    "register": {"side": "west", "ports": ["reg_clk", "reg_rst_n", "reg_req", "reg_we", "reg_addr[*]",
+                                           "reg_wdata[*]", "reg_ack", "reg_rdata[*]"]},
+    "test": {"side": "south", "ports": ["test_mode", "scan_en", "scan_in[*]", "scan_out[*]"]},
+}
+CLOCK_PORT = "clk"
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tech", required=True, type=Path, help="tech.json of techsetup.py")
+    parser.add_argument("--netlist", type=Path, help="synthesized netlist; without it the first die is used")
+    parser.add_argument("--out", required=True, type=Path)
+    return parser.parse_args()
+
+
+# Groups whose members stand side by side in sets of three
+ABUTTED = {"row_buffer", "candidate_table"}
+
+
+class Infeasible(Exception):
+    """The macro plan does not fit the die."""
+
+
+def fail(message):
+    sys.exit(f"floorplan: {message}")
+
+
+def snap_up(value, step, origin=0.0):
+    return origin + math.ceil(round((value - origin) / step, 6)) * step
+
+
+def snap_down(value, step, origin=0.0):
+    return origin + math.floor(round((value - origin) / step, 6)) * step
+
+
+def lef_macros(paths):
+    """{master: (width, height, [signal pin centres])} from the macro LEFs."""
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
+            centres, supplies = [], []
+            for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                rects = [tuple(map(float, rect.split())) for rect in re.findall(r"RECT\s+([-\d.\s]+);", pin_body)]
+                if "USE SIGNAL" in pin_body:
+                    centres += [((x0 + x1) / 2, (y0 + y1) / 2) for x0, y0, x1, y1 in rects]
+                elif pin in SUPPLY_NETS:
+                    supplies += [(SUPPLY_NETS[pin], rect) for rect in rects]
+            macros[name] = (width, height, centres, supplies)
+    return macros
+
+
+def pin_side(macro, orient):
+    """The side that most signal pins lie nearest once the macro is placed in orient."""
+    width, height, centres = macro[:3]
+    votes = {}
+    for x, y in centres:
+        placed = {"R0": (x, y), "R180": (width - x, height - y), "R90": (height - y, x), "R270": (y, width - x),
+                  "MY": (width - x, y), "MX": (x, height - y), "MXR90": (y, x), "MYR90": (height - y, width - x)}[orient]
+        span = (height, width) if "90" in orient or "270" in orient else (width, height)
+        gaps = {"west": placed[0], "east": span[0] - placed[0], "south": placed[1], "north": span[1] - placed[1]}
+        side = min(gaps, key=gaps.get)
+        votes[side] = votes.get(side, 0) + 1
+    return max(votes, key=votes.get)
+
+
+def strap_offset(core, slots, macros):
+    """The strap offset at which a strap of each net crosses every supply pin of the turned macros.
+
+    A turned macro's Metal4 supply pins run east-west, so only the TopMetal1
+    straps above can reach them; the short VDD! pins along the pin edge take
+    a VDD strap only if one happens to cross them."""
+    spans = []
+    for name, group in slots.items():
+        width, height, _, supplies = macros[GROUPS[name]["master"]]
+        for _, x, _, orient, _, _ in group:
+            if "90" not in orient and "270" not in orient:
+                continue
+            for net, (x0, y0, x1, y1) in supplies:
+                # Turned a quarter, the LEF's y becomes x
+                low, high = (height - y1, height - y0) if orient in ("R90", "MYR90") else (y0, y1)
+                spans.append((net, x + low + STRAP_WIDTH / 2, x + high - STRAP_WIDTH / 2))
+    step = 0.02
+    for count in range(int(STRAP_PITCH / step)):
+        offset = count * step
+        first = {"VSS": core[0] + offset, "VDD": core[0] + offset + STRAP_WIDTH + STRAP_SPACING}
+        if all(math.floor((high - first[net]) / STRAP_PITCH) * STRAP_PITCH + first[net] >= low for net, low, high in spans):
+            return round(offset, 2)
+    fail("no strap offset reaches every supply pin of the turned macros")
+
+
+def orient_for(macro, side):
+    """The first orientation that turns the macro's pin edge to side."""
+    for orient in ORIENTS:
+        if pin_side(macro, orient) == side:
+            return orient
+    fail(f"no orientation turns the pins to the {side}")
+
+
+def liberty_areas(path):
+    text = Path(path).read_text()
+    return {name: float(area) for name, area in
+            re.findall(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?area\s*:\s*([\d.]+)', text)}
+
+
+def netlist_area(netlist, areas, twins, macros):
+    """Standard-cell area with each plain flop counted as its scan twin, and macro area."""
+    cells, macro_area, counts = 0.0, 0.0, {}
+    pattern = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\(", re.M)
+    for master, _ in pattern.findall(netlist.read_text()):
+        counts[master] = counts.get(master, 0) + 1
+        if master in macros:
+            macro_area += macros[master][0] * macros[master][1]
+        elif master in areas:
+            cells += areas[twins.get(master, master)]
+        else:
+            fail(f"{master} in {netlist} has no Liberty area")
+    return cells, macro_area, counts
+
+
+def die_from_area(core_area):
+    """Die width and height at ASPECT whose core, inside the margins, has core_area."""
+    # (ASPECT*h - 2mx)(h - 2my) = core_area
+    a = ASPECT
+    b = -(2 * MARGIN_X + 2 * MARGIN_Y * ASPECT)
+    c = 4 * MARGIN_X * MARGIN_Y - core_area
+    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    height = snap_up(height - 2 * MARGIN_Y, ROW_HEIGHT) + 2 * MARGIN_Y
+    width = snap_up(ASPECT * height - 2 * MARGIN_X, SITE_WIDTH) + 2 * MARGIN_X
+    return round(width, 3), round(height, 3)
+
+
+def place_groups(core, macros):
+    """Slots of every group: {group: [(index, x, y, orient, width, height)]} in die coordinates."""
+    left, bottom, right, top = core
+    x_grid = lambda value: snap_up(value, SITE_WIDTH, left)
+    y_grid = lambda value: snap_up(value, ROW_HEIGHT, bottom)
+    slots = {}
+
+    sizes = {name: macro[:2] for name, macro in macros.items()}
+    facing = lambda group, side: orient_for(macros[GROUPS[group]["master"]], side)
+
+    # Row buffer: one row under the north edge, centred, gap after the third
+    width, height = sizes[GROUPS["row_buffer"]["master"]]
+    span = 6 * width + CLOCK_GAP
+    x = x_grid((left + right) / 2 - span / 2)
+    y = snap_down(top - height, ROW_HEIGHT, bottom)
+    row = []
+    for index in range(6):
+        if index == 3:
+            x = x_grid(x + CLOCK_GAP)
+        row.append((index, x, y, facing("row_buffer", "south"), width, height))
+        x = x_grid(x + width)
+    slots["row_buffer"] = row
+
+    # Candidate table: abutted along the south edge from the west corner
+    width, height = sizes[GROUPS["candidate_table"]["master"]]
+    x = left
+    bank = []
+    for index in range(3):
+        bank.append((index, x, bottom, facing("candidate_table", "north"), width, height))
+        x = x_grid(x + width)
+    slots["candidate_table"] = bank
+    candidate_top = bottom + height
+    candidate_right = x
+
+    # Previous profile: west edge above the candidate table, turned to face east
+    width, height = sizes[GROUPS["previous_profile"]["master"]]
+    previous_y = y_grid(candidate_top + CHANNEL)
+    slots["previous_profile"] = [(0, left, previous_y, facing("previous_profile", "east"), height, width)]
+    previous_top = previous_y + width
+
+    # Calibration: bank 0 at the south-east corner, banks 1 and 2 turned to
+    # face west and stacked above it, with the profile window between them
+    width, height = sizes[GROUPS["calibration"]["master"]]
+    south_x = snap_down(right - width, SITE_WIDTH, left)
+    east_x = snap_down(right - height, SITE_WIDTH, left)
+    lower_y = y_grid(bottom + height + CHANNEL)
+    upper_y = snap_down(top - width, ROW_HEIGHT, bottom)
+    window = (lower_y + width, upper_y)
+    slots["calibration"] = [
+        (0, south_x, bottom, facing("calibration", "north"), width, height),
+        (1, east_x, lower_y, facing("calibration", "west"), height, width),
+        (2, east_x, upper_y, facing("calibration", "west"), height, width),
+    ]
+
+    # Feasibility
+    if window[1] - window[0] < PROFILE_WINDOW:
+        raise Infeasible(f"the east window for the profile pins is {window[1] - window[0]:.1f} um")
+    if south_x - candidate_right < CHANNEL + 2 * PIN_INSET:
+        raise Infeasible(f"the south gap for the test pins is {south_x - candidate_right:.1f} um")
+    boxes = [(name, index // 3 if name in ABUTTED else index, x, y, x + w, y + h)
+             for name, group in slots.items() for index, x, y, _, w, h in group]
+    for first, (name_a, set_a, *box_a) in enumerate(boxes):
+        for name_b, set_b, *box_b in boxes[first + 1:]:
+            if (name_a, set_a) == (name_b, set_b):
+                continue
+            gap = max(box_b[0] - box_a[2], box_a[0] - box_b[2], box_b[1] - box_a[3], box_a[1] - box_b[3])
+            if gap < CHANNEL - 0.01:
+                raise Infeasible(f"{name_a} and {name_b} are {gap:.1f} um apart")
+    return slots, {"window": window, "candidate_right": candidate_right, "south_x": south_x,
+                   "previous_top": previous_top, "row_bottom": y}
+
+
+def pin_regions(core, die, slots, marks):
+    left, bottom, right, top = core
+    width, height = die
+    gap_left = slots["row_buffer"][2][1] + slots["row_buffer"][2][4]
+    gap_right = slots["row_buffer"][3][1]
+    regions = {
+        "pixel": ("top", gap_left + PIN_INSET, gap_right - PIN_INSET),
+        "profile": ("right", marks["window"][0] + PIN_INSET, marks["window"][1] - PIN_INSET),
+        "register": ("left", marks["previous_top"] + HALO, min(marks["previous_top"] + HALO + 400.0, top - PIN_INSET)),
+        "test": ("bottom", marks["candidate_right"] + PIN_INSET, marks["south_x"] - PIN_INSET),
+    }
+    clock = (round((gap_left + gap_right) / 2, 3), height)
+    return regions, clock
+
+
+def main():
+    args = parse_args()
+    tech = json.loads(args.tech.read_text())
+    macros = lef_macros(tech["macro_lef"])
+    for group in GROUPS.values():
+        if group["master"] not in macros:
+            fail(f"no LEF for {group['master']}")
+    sizes = {name: macro[:2] for name, macro in macros.items()}
+    macro_area = sum(sizes[group["master"]][0] * sizes[group["master"]][1] * group["count"] for group in GROUPS.values())
+
+    # Die
+    if args.netlist:
+        areas = liberty_areas(tech["slow_lib"][0])
+        cell_area, netlist_macros, counts = netlist_area(args.netlist, areas, tech["scan_twins"], sizes)
+        if abs(netlist_macros - macro_area) > 1.0:
+            fail(f"the netlist holds {netlist_macros:.0f} um2 of macros, the plan {macro_area:.0f}")
+        core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
+        die = die_from_area(core_area)
+    else:
+        cell_area, counts = None, {}
+        die = FIRST_DIE
+    # The die grows in steps of 1% of core area until the macro plan fits
+    fitted = None
+    for _ in range(100):
+        core = (MARGIN_X, MARGIN_Y, round(die[0] - MARGIN_X, 3),
+                round(snap_down(die[1] - MARGIN_Y, ROW_HEIGHT, MARGIN_Y), 3))
+        try:
+            slots, marks = place_groups(core, macros)
+            break
+        except Infeasible as error:
+            if not args.netlist:
+                fail(str(error))
+            fitted = str(error)
+            core_area *= 1.01
+            die = die_from_area(core_area)
+    else:
+        fail(f"no die up to twice the area holds the macro plan: {fitted}")
+    if die[0] * die[1] > DIE_LIMIT_UM2:
+        fail(f"die of {die[0] * die[1] / 1e6:.3f} mm2 is over {DIE_LIMIT_UM2 / 1e6} mm2")
+    if not ASPECT_LIMITS[0] <= die[0] / die[1] <= ASPECT_LIMITS[1]:
+        fail(f"die aspect {die[0] / die[1]:.4f} is outside {ASPECT_LIMITS}")
+    core_size = (core[2] - core[0]) * (core[3] - core[1])
+    planned = (cell_area * GROWTH + macro_area) / core_size if cell_area else None
+
+    regions, clock = pin_regions(core, die, slots, marks)
+    offset = strap_offset(core, slots, macros)
+
+    # Outputs
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "floorplan.mk").write_text(
+        f"export DIE_AREA  = 0 0 {die[0]:.3f} {die[1]:.3f}\n"
+        f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n")
+
+    lines = ["# Macro slots by group, written by floorplan.py", "set lle_macro_groups {}"]
+    for name, group in GROUPS.items():
+        places = " ".join(f"{{{index} {x:.3f} {y:.3f} {orient}}}" for index, x, y, orient, _, _ in slots[name])
+        lines.append(f"dict set lle_macro_groups {name} {{master {group['master']} "
+                     f"pattern {{{group['pattern']}}} slots {{{places}}}}}")
+    lines.append(f"set lle_macro_halo {HALO}")
+    (args.out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    (args.out / "grid.tcl").write_text(
+        "# TopMetal1 straps, written by floorplan.py\n"
+        f"set lle_strap_width   {STRAP_WIDTH}\n"
+        f"set lle_strap_spacing {STRAP_SPACING}\n"
+        f"set lle_strap_pitch   {STRAP_PITCH}\n"
+        f"set lle_strap_offset  {offset}\n")
+
+    lines = ["# Pin regions by interface, written by floorplan.py"]
+    for name, (edge, begin, end) in regions.items():
+        ports = " ".join(PIN_GROUPS[name]["ports"])
+        lines.append(f"set_io_pin_constraint -region {edge}:{begin:.2f}-{end:.2f} -pin_names [get_ports {{{ports}}}]")
+    lines.append(f"place_pin -pin_name {CLOCK_PORT} -layer Metal2 -location {{{clock[0]:.2f} {clock[1]:.2f}}} -pin_size {{0.3 1.0}}")
+    (args.out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    record = {
+        "die": [0.0, 0.0, die[0], die[1]],
+        "core": list(core),
+        "utilization": UTILIZATION, "growth": GROWTH, "halo": HALO, "channel": CHANNEL,
+        "synth_cell_area_um2": cell_area, "macro_area_um2": macro_area,
+        "planned_utilization": planned, "grown_for": fitted,
+        "synth_cell_count": sum(count for master, count in counts.items() if master not in sizes),
+        "groups": {name: {"master": group["master"], "pattern": group["pattern"], "count": group["count"],
+                          "facing": group["facing"],
+                          "slots": [{"index": index, "x": x, "y": y, "orient": orient, "width": w, "height": h}
+                                    for index, x, y, orient, w, h in slots[name]]}
+                   for name, group in GROUPS.items()},
+        "pins": {name: {"side": PIN_GROUPS[name]["side"], "ports": PIN_GROUPS[name]["ports"],
+                        "edge": edge, "begin": begin, "end": end} for name, (edge, begin, end) in regions.items()},
+        "clock_pin": {"port": CLOCK_PORT, "x": clock[0], "side": "north"},
+    }
+    (args.out / "floorplan.json").write_text(json.dumps(record, indent=2) + "\n")
+    area = f", cells {cell_area:.0f} um2, utilization {planned:.3f} after growth" if cell_area else ""
+    if fitted:
+        area += f"; grown from the sized die, where {fitted}"
+    print(f"floorplan: die {die[0]:.2f} x {die[1]:.2f} um{area}, macros {macro_area:.0f} um2")
+
+
+if __name__ == "__main__":
+    main()

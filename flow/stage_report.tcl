@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# stage_report.tcl    Timing, legality and supply checks of a stage
+# ----------------------------------------------------------------------------
+# Reads one stage's database, writes its DEF and reports, and exits non-zero
+# on an unconstrained endpoint, an illegal placement or an open supply.
+set stage   $::env(LLE_STAGE)
+set odb     $::env(LLE_STAGE_ODB)
+set out     $::env(LLE_STAGE_DIR)
+file mkdir $out
+source $::env(LLE_TECH_DIR)/tech.tcl
+
+# ============================================================================
+# Design
+# ============================================================================
+define_corners slow fast
+foreach lib $::env(TECH_SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TECH_FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $odb
+if {$stage in {cts route}} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(LLE_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set placed [expr {$stage ne "floorplan"}]
+if {$placed} {
+    estimate_parasitics -placement
+}
+write_def $out/lle.def
+file copy -force $odb $out/lle.odb
+
+set failures {}
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL: $text"
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+set report [open $out/timing.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "corner %-4s  setup WNS %8.3f  TNS %10.3f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+    puts $report [format "corner %-4s  hold  WNS %8.3f  TNS %10.3f" $corner \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 3 >> $out/timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $out/timing.rpt
+
+# SRAM paths: writes end at the macros' inputs, reads start at their clocks
+set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*" *]
+if {[llength $macros]} {
+    set inputs  [get_pins -of_objects $macros -filter "direction == input"]
+    set outputs [get_pins -of_objects $macros -filter "direction == output"]
+    report_checks -path_delay max -corner slow -to $inputs  -group_path_count 5 -digits 3 > $out/sram_write.rpt
+    report_checks -path_delay max -corner slow -through $outputs -group_path_count 5 -digits 3 > $out/sram_read.rpt
+    report_checks -path_delay min -corner slow -to $inputs -group_path_count 5 -digits 3 > $out/sram_hold.rpt
+
+    # Hold still owed at SRAM inputs, worst over both corners
+    set short 0
+    set owed 0.0
+    set worst 1e30
+    foreach pin $inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack > 1e20} continue
+        set worst [expr {min($worst, $slack)}]
+        set missing [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+        if {$missing > 0} {
+            incr short
+            set owed [expr {$owed + $missing}]
+        }
+    }
+    set hold [open $out/sram_hold_need.txt w]
+    puts $hold [format "SRAM input pins %d, short of the %.2f ns hold margin %d, hold owed %.2f ns, worst slack %.3f ns" \
+        [llength $inputs] $::env(HOLD_SLACK_MARGIN) $short $owed $worst]
+    close $hold
+}
+
+# Unconstrained endpoints
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/check_setup.txt
+set file [open $out/check_setup.txt]
+set text [read $file]
+close $file
+foreach line [split $text \n] {
+    if {[regexp {^Warning} $line]} {
+        fail "check_setup: $line"
+    }
+}
+
+# ============================================================================
+# Placement and supplies
+# ============================================================================
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+        fail "macro [$inst getName] is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+        }
+    }
+}
+if {$placed && [catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail "check_power_grid $net: $message"
+    }
+}
+
+set summary [open $out/checks.txt w]
+puts $summary "stage $stage"
+puts $summary "failures [llength $failures]"
+foreach failure $failures {
+    puts $summary "  $failure"
+}
+close $summary
+if {[llength $failures]} {
+    exit 1
+}
