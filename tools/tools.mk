@@ -40,15 +40,40 @@ endef
 LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR)
 export PNR_AIM_PARTS = -noise_cures 0
 
-# run_stage_report STAGE ODB: DEF, timing and checks of a stage
+# The tree builder spends skew on the data paths unless it is bounded: it
+# clocked the SRAMs 1.1 ns ahead of their registers. 0.3 ns keeps the SRAM
+# lead within its budget and leaves room for routing under the 0.6 ns limit.
+export CTS_TOOL_ARGS = -max_skew 0.3
+
+# run_stage_report STAGE ODB [DRC]: DEF, timing and checks of a stage; DRC
+# is the router's marker report of a routed stage
 define run_stage_report
-	LLE_STAGE=$(1) LLE_STAGE_ODB=$(2) LLE_STAGE_DIR=$(BUILD)/$(1) \
+	LLE_STAGE=$(1) LLE_STAGE_ODB=$(2) LLE_STAGE_DIR=$(BUILD)/$(1) LLE_STAGE_DRC=$(3) \
 	LLE_TECH_DIR=$(BUILD)/tech LLE_FLOW_SDC=$(ROOT)/constraints/lle_flow.sdc \
 	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" TECH_FAST_LIB_FILES="$(TECH_FAST_LIB_FILES)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/flow/stage_report.tcl > $(BUILD)/$(1)/stage_report.log 2>&1 \
 	|| { grep -E "FAIL|ERROR" $(BUILD)/$(1)/stage_report.log | head -20; exit 1; }
 	! grep -E "$(UNMATCHED_CONSTRAINT)" $(BUILD)/$(1)/stage_report.log
+endef
+
+# run_eco IN OUT DIR: repair of the routed database, rerouted and filled
+define run_eco
+	LLE_ECO_IN=$(1) LLE_ECO_OUT=$(2) LLE_ECO_DIR=$(3) LLE_TECH_DIR=$(BUILD)/tech \
+	LLE_FLOW_SDC=$(ROOT)/constraints/lle_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" TECH_FAST_LIB_FILES="$(TECH_FAST_LIB_FILES)" \
+	TECH_DONT_USE="$(TECH_DONT_USE)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) FILL_CELLS="$(FILL_CELLS)" \
+	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/tools/eco.tcl > $(3)/eco.log 2>&1 \
+	|| { tail -30 $(3)/eco.log; exit 1; }
+endef
+
+# run_clock_check MODE ODB: the clk tree of the final layout in one mode
+define run_clock_check
+	LLE_CHECK_MODE=$(1) LLE_CHECK_ODB=$(2) LLE_CHECK_SDC=$(ROOT)/constraints/lle_$(1).sdc \
+	LLE_CHECK_REPORT=$(CHECKS)/clock_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" TECH_FAST_LIB_FILES="$(TECH_FAST_LIB_FILES)" \
+	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/scripts/check_clock_tree.tcl > $(CHECKS)/clock_$(1).log 2>&1 \
+	|| { grep -E "FAIL|ERROR|Error" $(CHECKS)/clock_$(1).log | head -20; exit 1; }
 endef
 
 # The timer's warnings for a constraint whose objects match nothing
