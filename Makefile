@@ -13,9 +13,12 @@ MACROS       := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist 
 PYTHON       := python3
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/eqcheck.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization \
+        check-clock check-feeds scan-sim reset-sim eqcheck check-pending early draft signoff ci clean FORCE
 
 all: place check-floorplan
 
@@ -29,6 +32,7 @@ RTL_INCLUDE := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+FILL_CELLS        := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
 # stamp NAME FILES SETTINGS
 define stamp
@@ -73,6 +77,8 @@ synth: $(BUILD)/synth/lle.v
 # ============================================================================
 ORFS_WORK = $(BUILD)/orfs
 RESULTS   = $(ORFS_WORK)/results/ihp-sg13g2/lle/base
+REPORTS   = $(ORFS_WORK)/reports/ihp-sg13g2/lle/base
+LOGS      = $(ORFS_WORK)/logs/ihp-sg13g2/lle/base
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
             LLE_ROOT=$(ROOT) LLE_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
@@ -94,7 +100,7 @@ endef
 
 # Floorplan: die from the netlist, macros, rows, pins, grid, scan flops
 FLOORPLAN_INPUTS = $(BUILD)/synth/lle.v flow/floorplan.py flow/scan_swap.tcl flow/macro_place.tcl \
-                   flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl $(LAYOUT_SETTINGS)
+                   flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/clock_layers.tcl $(LAYOUT_SETTINGS)
 
 $(STAMPS)/floorplan: $(BUILD)/synth/lle.v FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(NUM_CORES))
@@ -128,7 +134,7 @@ $(BUILD)/place/stage.ok: $(STAMPS)/place
 place: $(BUILD)/place/stage.ok
 
 # Clock tree: constraints read again on the built tree, then repair
-CTS_INPUTS = $(BUILD)/place/lle.odb flow/post_cts.tcl $(LAYOUT_SETTINGS)
+CTS_INPUTS = $(BUILD)/place/lle.odb flow/post_cts.tcl flow/clock_layers.tcl $(LAYOUT_SETTINGS)
 
 $(STAMPS)/cts: $(BUILD)/place/stage.ok FORCE
 	$(call stamp,cts,$(CTS_INPUTS),$(NUM_CORES))
@@ -143,28 +149,125 @@ $(BUILD)/cts/stage.ok: $(STAMPS)/cts
 
 cts: $(BUILD)/cts/stage.ok
 
-# Routing
-ROUTE_INPUTS = $(BUILD)/cts/lle.odb $(LAYOUT_SETTINGS)
+# Global routing: repair on the routes' parasitics, antenna repair
+GRT_INPUTS = $(BUILD)/cts/lle.odb flow/fastroute.tcl flow/clock_layers.tcl $(LAYOUT_SETTINGS)
 
-$(STAMPS)/route: $(BUILD)/cts/stage.ok FORCE
+$(STAMPS)/grt: $(BUILD)/cts/stage.ok FORCE
+	$(call stamp,grt,$(GRT_INPUTS),$(NUM_CORES))
+
+$(BUILD)/grt/stage.ok: $(STAMPS)/grt
+	mkdir -p $(BUILD)/grt
+	$(call restore_stage,cts,4_cts)
+	$(ORFS) do-5_1_grt
+	cp $(LOGS)/5_1_grt.log $(BUILD)/grt/global_route.log
+	$(call run_stage_report,grt,$(RESULTS)/5_1_grt.odb)
+	$(call save_stage,grt,5_1_grt)
+	touch $@
+
+grt: $(BUILD)/grt/stage.ok
+
+# Detailed routing, antenna repair and filler
+ROUTE_INPUTS = $(BUILD)/grt/lle.odb $(LAYOUT_SETTINGS)
+
+$(STAMPS)/route: $(BUILD)/grt/stage.ok FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),$(NUM_CORES))
 
 $(BUILD)/route/stage.ok: $(STAMPS)/route
 	mkdir -p $(BUILD)/route
-	$(call restore_stage,cts,4_cts)
-	$(ORFS) do-route
-	$(call run_stage_report,route,$(RESULTS)/5_route.odb)
+	$(call restore_stage,grt,5_1_grt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/route/router_drc.rpt
+	$(call run_stage_report,route,$(RESULTS)/5_route.odb,$(BUILD)/route/router_drc.rpt)
 	$(call save_stage,route,5_route)
 	touch $@
 
 route: $(BUILD)/route/stage.ok
 
+# ECO on the routed database: last setup, hold and slew repairs on
+# extracted parasitics, rerouted, filled again
+ECO_INPUTS = $(BUILD)/route/lle.odb tools/eco.tcl $(LAYOUT_SETTINGS)
+
+$(STAMPS)/eco: $(BUILD)/route/stage.ok FORCE
+	$(call stamp,eco,$(ECO_INPUTS),$(NUM_CORES))
+
+$(BUILD)/eco/stage.ok: $(STAMPS)/eco
+	mkdir -p $(BUILD)/eco
+	$(call restore_stage,route,5_route)
+	$(call run_eco,$(RESULTS)/5_route.odb,$(RESULTS)/6_1_fill.odb,$(BUILD)/eco)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(call run_stage_report,eco,$(RESULTS)/6_1_fill.odb,$(BUILD)/eco/router_drc.rpt)
+	$(call save_stage,eco,6_1_fill)
+	touch $@
+
+eco: $(BUILD)/eco/stage.ok
+
+# Final database, netlist and GDS
+FINAL_INPUTS = $(BUILD)/eco/lle.odb scripts/gds_pins.py $(LAYOUT_SETTINGS)
+
+$(STAMPS)/final: $(BUILD)/eco/stage.ok FORCE
+	$(call stamp,final,$(FINAL_INPUTS),$(NUM_CORES))
+
+$(BUILD)/final/stage.ok: $(STAMPS)/final
+	mkdir -p $(BUILD)/final
+	$(call restore_stage,eco,6_1_fill)
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(call run_stage_report,final,$(RESULTS)/6_final.odb,$(BUILD)/eco/router_drc.rpt)
+	cp $(RESULTS)/6_final.v $(BUILD)/final/lle.v
+	$(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/final/lle.gds
+	$(call save_stage,final,6_final)
+	touch $@
+
+final: $(BUILD)/final/stage.ok
+
 # ============================================================================
 # Checks
 # ============================================================================
+CHECKS = $(BUILD)/checks
+FINAL  = $(BUILD)/final
+
 check-floorplan: $(BUILD)/place/stage.ok
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/lle.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan
+
+# Final layout against the floorplan: macros, pins, chains, layers
+check-final: $(FINAL)/stage.ok
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/lle.def --floorplan $(BUILD)/floorplan/floorplan.json \
+	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan --stage final
+
+# Utilization of the final layout, (cells + macros) / core, against 62%
+check-utilization: $(FINAL)/stage.ok
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/lle.def --floorplan $(BUILD)/floorplan/floorplan.json \
+	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --stage final --figure $(CHECKS)/utilization.txt
+
+# Insertion delay, skew, SRAM lead and tree slew of clk, by mode
+check-clock: $(FINAL)/stage.ok
+	@mkdir -p $(CHECKS)
+	$(call run_clock_check,func,$(FINAL)/lle.odb)
+	$(call run_clock_check,shift,$(FINAL)/lle.odb)
+
+# Supply feed points of the sign-off configuration against the final grid
+check-feeds: $(FINAL)/stage.ok
+	$(PYTHON) flow/signoff_draft.py --def $(FINAL)/lle.def --check $(SIGNOFF_CONFIG)
+
+# Scan shift through all 16 chains, and control outputs known after reset
+scan-sim: $(FINAL)/stage.ok
+	@mkdir -p $(CHECKS)
+	$(call run_netlist_sim,$(FINAL)/lle.v,scripts/sim/scan_shift_tb.sv,scan_shift_tb,$(CHECKS)/scan_shift.log,\
+	    $$(awk '{printf "+chain_length_%d=%s ", NR - 1, $$4}' $(BUILD)/place/scan_chains.txt))
+
+reset-sim: $(FINAL)/stage.ok
+	@mkdir -p $(CHECKS)
+	$(call run_netlist_sim,$(FINAL)/lle.v,scripts/sim/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x.log,)
+
+# RTL against the final netlist, scan held off
+eqcheck: $(FINAL)/stage.ok
+	$(call run_eqcheck,$(FINAL)/lle.v)
+
+# Negative slack and limit violations of the final stage against the open items
+check-pending: $(FINAL)/stage.ok
+	$(PYTHON) scripts/check_pending.py --figures $(FINAL)/figures.txt --pending signoff/pending --name lle
 
 SIGNOFF_CONFIG ?= signoff/lle.toml
 
@@ -172,18 +275,31 @@ early: $(BUILD)/place/stage.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lle.def
 
 # Draft of the sign-off configuration, with this layout's feed points
-$(BUILD)/lle.toml.draft: $(BUILD)/place/stage.ok flow/signoff_draft.py
-	$(PYTHON) flow/signoff_draft.py --def $(BUILD)/place/lle.def --out $@
+$(BUILD)/lle.toml.draft: $(FINAL)/stage.ok flow/signoff_draft.py
+	$(PYTHON) flow/signoff_draft.py --def $(FINAL)/lle.def --out $@
 	signoff validate $@
 
 draft: $(BUILD)/lle.toml.draft
 
+# Own checks of the final layout, then the whole sign-off; every check runs,
+# and the target fails if any one failed
+OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim eqcheck
+
+signoff: $(FINAL)/stage.ok
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Continuous integration: model, bench, the flow at full size to the final
+# layout, early sign-off of the placement, floorplan and equivalence
 ci:
 	$(PYTHON) model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) final
+	$(MAKE) check-pending
 	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) check-final
+	$(MAKE) eqcheck
 
 clean:
 	rm -rf $(BUILD)

@@ -56,10 +56,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLE_ROOT)/flow/scan_stitch.tcl
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The Liberty fanout limit of 8 binds the tree's leaves as well.
-export CTS_BUF_LIST           = $(TECH_CLOCK_BUFFERS)
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The Liberty fanout limit of 8 binds the tree's leaves as well. From the
+# north-centre entry the farthest register lies 3.5 mm away, so the tree is
+# built from buf_8 and buf_16 with 300 um between its cells, and its trunks
+# are routed on Metal4 and Metal5.
+# The flags are written out because CTS_ARGS replaces the single settings.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -distance_between_buffers 300 -buf_list {$(TECH_CLOCK_BUFFERS)} $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL            = $(LLE_ROOT)/flow/clock_layers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LLE_ROOT)/flow/post_cts.tcl
 

@@ -34,6 +34,7 @@ MARGIN_X = 21 * SITE_WIDTH         # die edge to core, room for pin escapes
 MARGIN_Y = 3 * ROW_HEIGHT
 HALO = 40.0                        # rows are cut this far around every macro
 CHANNEL = 40.0                     # least gap between macros that are not abutted
+ABUTMENT_GAP = 1.0                 # between abutted macros, over the wide-metal spacing of their edges
 CLOCK_GAP = 80.0                   # between the third and fourth row buffer
 PROFILE_WINDOW = 100.0             # least east-edge window for the profile pins
 PIN_INSET = 10.0                   # pins keep this far from a region's ends
@@ -228,7 +229,7 @@ def place_groups(core, macros):
 
     # Row buffer: one row under the north edge, centred, gap after the third
     width, height = sizes[GROUPS["row_buffer"]["master"]]
-    span = 6 * width + CLOCK_GAP
+    span = 6 * width + 4 * ABUTMENT_GAP + CLOCK_GAP
     x = x_grid((left + right) / 2 - span / 2)
     y = snap_down(top - height, ROW_HEIGHT, bottom)
     row = []
@@ -236,7 +237,7 @@ def place_groups(core, macros):
         if index == 3:
             x = x_grid(x + CLOCK_GAP)
         row.append((index, x, y, facing("row_buffer", "south"), width, height))
-        x = x_grid(x + width)
+        x = x_grid(x + width + ABUTMENT_GAP)
     slots["row_buffer"] = row
 
     # Candidate table: abutted along the south edge from the west corner
@@ -245,7 +246,7 @@ def place_groups(core, macros):
     bank = []
     for index in range(3):
         bank.append((index, x, bottom, facing("candidate_table", "north"), width, height))
-        x = x_grid(x + width)
+        x = x_grid(x + width + ABUTMENT_GAP)
     slots["candidate_table"] = bank
     candidate_top = bottom + height
     candidate_right = x

@@ -2,7 +2,8 @@
 # stage_report.tcl    Timing, legality and supply checks of a stage
 # ----------------------------------------------------------------------------
 # Reads one stage's database, writes its DEF and reports, and exits non-zero
-# on an unconstrained endpoint, an illegal placement or an open supply.
+# on an unconstrained endpoint, an illegal placement or an open supply, and
+# once routed on an unrouted net, a router marker or an antenna violation.
 set stage   $::env(LLE_STAGE)
 set odb     $::env(LLE_STAGE_ODB)
 set out     $::env(LLE_STAGE_DIR)
@@ -20,17 +21,24 @@ foreach lib $::env(TECH_FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $odb
-if {$stage in {cts route}} {
+set placed [expr {$stage ne "floorplan"}]
+set routed [expr {$stage in {route eco final}}]
+if {$stage ni {floorplan place}} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(LLE_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set placed [expr {$stage ne "floorplan"}]
-if {$placed} {
-    estimate_parasitics -placement
-}
 write_def $out/lle.def
 file copy -force $odb $out/lle.odb
+
+# Parasitics: placement, global routes or extraction
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {$stage eq "grt"} {
+    estimate_parasitics -global_routing
+} elseif {$placed} {
+    estimate_parasitics -placement
+}
 
 set failures {}
 proc fail {text} {
@@ -96,6 +104,7 @@ foreach line [split $text \n] {
 # Placement and supplies
 # ============================================================================
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
         fail "macro [$inst getName] is not placed"
@@ -114,6 +123,58 @@ foreach net {VDD VSS} {
         fail "check_power_grid $net: $message"
     }
 }
+
+# ============================================================================
+# Routing
+# ============================================================================
+set markers 0
+set antennas 0
+if {$routed} {
+    if {![design_is_routed -verbose]} {
+        fail "the design has unrouted nets"
+    }
+    set antennas [check_antennas -report_file $out/antennas.rpt]
+    if {$antennas} {
+        fail "$antennas antenna violations"
+    }
+    set file [open $::env(LLE_STAGE_DRC)]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$markers} {
+        fail "$markers router markers in $::env(LLE_STAGE_DRC)"
+    }
+}
+
+# ============================================================================
+# Figures
+# ============================================================================
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
+set figures [open $out/figures.txt w]
+puts $figures "stage $stage"
+puts $figures [format "setup_wns %.3f" [worst_slack -max -corner slow]]
+puts $figures [format "setup_tns %.3f" [total_negative_slack -max -corner slow]]
+puts $figures [format "hold_wns_slow %.3f" [worst_slack -min -corner slow]]
+puts $figures [format "hold_wns_fast %.3f" [worst_slack -min -corner fast]]
+puts $figures [format "cell_area %.0f" $cell_area]
+puts $figures [format "utilization %.4f" [expr {($cell_area + $macro_area) / $core_area}]]
+puts $figures "max_slew_violations [sta::max_slew_violation_count]"
+puts $figures "max_capacitance_violations [sta::max_capacitance_violation_count]"
+puts $figures "max_fanout_violations [sta::max_fanout_violation_count]"
+puts $figures "router_markers $markers"
+puts $figures "antennas $antennas"
+close $figures
 
 set summary [open $out/checks.txt w]
 puts $summary "stage $stage"

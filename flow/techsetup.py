@@ -25,7 +25,7 @@ SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 # Choices
 # ============================================================================
 SCAN_FLOPS = ["sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"]
-CLOCK_BUFFERS = ["sg13g2_buf_4", "sg13g2_buf_8"]
+CLOCK_BUFFERS = ["sg13g2_buf_8", "sg13g2_buf_16"]
 CLOCK_INVERTER = "sg13g2_inv_4"
 CLOCK_GATE = "sg13g2_slgcp_1"
 EXCLUDED_CLOCK_GATES = ["sg13g2_lgcp_1"]
@@ -43,8 +43,12 @@ def parse_args():
 
 
 def find_view(folder, name):
-    """The platform's view where it has one, else the SRAM library's."""
-    for root in (PLATFORM, SRAM):
+    """The kit's SRAM view, else the platform's.
+
+    The platform's copy of the 512x64 Liberty gives its outputs a
+    max_capacitance in the wrong unit (6.4e-14 pF), which the flow then
+    repairs against, so the kit's own views come first."""
+    for root in (SRAM, PLATFORM):
         path = root / folder / name
         if path.exists():
             return path

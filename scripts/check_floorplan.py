@@ -15,8 +15,9 @@ from collections import defaultdict
 from pathlib import Path
 
 # Utilization band around the 62% target by stage. Before the clock tree,
-# hold repair and final sizing the cells have not grown to their last area.
-UTILIZATION_BANDS = {"place": (-0.08, 0.03), "cts": (-0.06, 0.03), "route": (-0.03, 0.03)}
+# hold repair and final sizing the cells have not grown to their last area;
+# the final layout is held to 62% within 3 points.
+UTILIZATION_BANDS = {"place": (-0.08, 0.03), "cts": (-0.06, 0.03), "route": (-0.03, 0.03), "final": (-0.03, 0.03)}
 CORE_CHAINS = 15
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYERS = ["TopMetal1", "TopMetal2"]
@@ -225,7 +226,7 @@ def check_supplies(design, lef, boxes, failures):
         failures.check(open_pins == 0, f"{name}: {open_pins} supply pins carry no via of the grid")
 
 
-def check_cells(design, plan, lef, boxes, stage, failures):
+def check_cells(design, plan, lef, boxes, stage, failures, figure=None):
     """Placement, halos and utilization."""
     halo = plan["halo"]
     cell_area = macro_area = 0.0
@@ -255,6 +256,9 @@ def check_cells(design, plan, lef, boxes, stage, failures):
     utilization = (cell_area + macro_area) / core_area
     print(f"utilization {utilization:.3f} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
     low, high = (plan["utilization"] + margin for margin in UTILIZATION_BANDS[stage])
+    if figure:
+        figure.write_text(f"utilization {utilization:.4f}\ncell_area_um2 {cell_area:.0f}\nmacro_area_um2 {macro_area:.0f}\n"
+                          f"core_area_um2 {core_area:.0f}\ntarget {plan['utilization']:.2f}\nband {low:.2f} {high:.2f}\n")
     failures.check(low <= utilization <= high,
                    f"utilization {utilization:.3f} is outside {low:.2f} to {high:.2f} for stage {stage}")
 
@@ -423,6 +427,7 @@ def main():
     parser.add_argument("--config", required=True, type=Path, help="the flow's config.mk")
     parser.add_argument("--scan", action="store_true", help="also check the stitched scan chains")
     parser.add_argument("--stage", choices=sorted(UTILIZATION_BANDS), default="place")
+    parser.add_argument("--figure", type=Path, help="file for the utilization figure")
     args = parser.parse_args()
 
     failures = Failures()
@@ -440,7 +445,7 @@ def main():
                    f"die {design['die']} is not the planned {plan['die']}")
     boxes = check_macros(design, plan, lef, failures)
     check_supplies(design, lef, boxes, failures)
-    check_cells(design, plan, lef, boxes, args.stage, failures)
+    check_cells(design, plan, lef, boxes, args.stage, failures, args.figure)
     check_pins(design, plan, failures)
     check_layers(design, texts[args.config], failures)
     if args.scan:
