@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=overflow",
+      "+test=registers",
+      "+test=config",
+      "+test=calib",
+      "+test=rows8",
+      "+test=rows1024",
+      "+test=markers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,163 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst    Testbench plan and coverage of the top level
+.. ----------------------------------------------------------------------------
+
+===================================
+Gypsophila-LLE Verification Plan
+===================================
+
+1. Testbench
+============
+
+The top-level testbench ``lle_tb`` (``tb/lle_tb.sv``) instantiates ``lle`` at
+its default parameters and reaches it only through its ports. It drives the
+pixel stream, the ready of the profile stream and the register port, and
+compares every profile beat with the beats that the bit-exact reference model
+wrote for the same frames. Each run is selected with ``+test=NAME``, has its
+own watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A mismatch
+prints the frame, the beat index and the expected and actual values.
+
+The stimulus comes from cases in ``tests/cases``. Each case holds the pixel
+pairs of its frames, the register writes that are committed before a given
+frame, the calibration words, the expected beats and one flag per frame that
+tells whether the frame gives a profile. The expected beats always start from
+a fresh block, so a run that resets the core starts the case again from its
+first frame or uses a case whose expectations are computed in segments.
+
+The clocks and the stimulus are timed as follows:
+
+================ ============================================== ========= ========= ======
+Run         Stimulus and checks                            Finding   Cycles    Time
+=========== ============================================== ========= ========= ======
+workload    Case workload, five frames of 20 rows back to  DR-2,     54,549    0.4 s
+            back, ``prof_tready`` high. Prints the figures DR-4,
+            of section 4                                   DR-7
+stalls      Cases competing and angles (lines at 0, 30, 45 DR-1,     99,099    0.7 s
+            and 60 degrees) under random ``prof_tready``   DR-4,
+            stalls and bursts, and ``pix_valid`` gaps of 1 DR-13
+            to 400 cycles. STATUS shows no overflow
+overflow    Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1.0 s
+            cycles after A's first beat skips B and sets
+            OVERFLOW, and C is ranked against A. A hold of
+            2,900 skips nothing, nor does a hold of 5,000
+            cycles after beat 505 of D. Bisection finds
+            the bound (section 5). Holds of 5,000 cycles
+            after beats 488 to 508 of a profile, where the
+            stream and OVERFLOW must agree
+registers   Reset values, four patterns into every shadow  DR-15     65,835    0.5 s
+            register, read-only registers, ten undefined
+            addresses, W1C of each flag, COMMIT with bit 0
+            clear, ARMED after COMMIT, after a shadow
+            write and after the pix_sof that takes the
+            set. F1 keeps the old set because of a write
+            behind the commit, and F2 takes both writes.
+            F5 runs with the largest kernels on
+            full-contrast stripes, so that every filter
+            output saturates at both limits
+config      Case config_change. Kernel and threshold       DR-3      39,705    0.3 s
+            writes with COMMIT in the middle of frame 0.
+            Weight writes with COMMIT about 250 cycles
+            after the last pair of frame 1, so that frame
+            2's pix_sof changes the active set while frame
+            1 is still ranked. Shadow read-back
+calib       Case calib. All 4,096 window words, reserved             243,184   1.3 s
+            words written with ones, 96 words read back,
+            CALMODE 1 profiles. One read and one rewrite
+            per frame begun during the ranking, which must
+            not be acknowledged before the pass has ended.
+            ``reg_rst_n`` while a window write that the
+            core has taken waits for the pass, after which
+            the word holds the new value
+rows8       Case rows8, four frames of 8 rows                        19,224    0.2 s
+rows1024    Case rows1024, one frame of 1,024 rows                   525,589   3.5 s
+markers     Case markers, 22 frames of 16 rows with each   DR-14     171,149   1.0 s
+            rule of the pixel input, drops in the first
+            rows and two drops in a row, the flags after
+            each fault, and the next good frame's profile
+core_reset  Case core_reset. ``rst_n`` alone during a      DR-5      59,736    0.4 s
+            frame, after 100 beats of a profile and 2 ns
+            after the edge that samples a register write.
+            The next frame's pix_sof in the first cycle
+            that can take it, a register access pending
+            across the reset, reset values, calibration
+            words kept
+reg_reset   Case workload running while ``reg_rst_n`` is   DR-16     54,552    0.4 s
+            asserted at 70 points of a write transfer
+            (every 8 ns over 14 ``reg_clk`` cycles) and 24
+            points of a read. The register holds the old
+            or the new value, and an access in the first
+            cycle after the reset completes
+both_resets Case rows8. Both resets during a frame and at  DR-5,     59,185    0.4 s
+            12 points of a write transfer, reset values,   DR-16
+            then the case again from its first frame.
+            Reset release in test mode, where a pair in
+            the first cycle after it is taken
+=========== ============================================== ========= ========= ======
+
+The twelve runs take 10.2 s together. rows1024 takes 3.5 s of it, because its
+frame has 524,288 pairs.
+
+4. Figures
+==========
+
+The workload run prints the figures below.
+
+=================== ========== =================================================
+Figure              Value      Definition
+=================== ========== =================================================
+profile_cycles      10,752     Largest interval between the first beats of
+                               consecutive profiles
+roi_rows            20         Rows per frame
+lanes               2          Pixels per cycle
+latency_cycles      563        Largest interval from the last accepted pair of
+                               a frame to the transfer of its last beat
+=================== ========== =================================================
+
+With them the throughput ratio profile_cycles x lanes / (1,024 x (roi_rows +
+1)) is 1.0. The overflow run prints overflow_hold_cycles (section 5).
+
+5. Overflow bound
+=================
+
+Let frame A's last pair be accepted in cycle a. With 512 idle cycles, frame
+B's pix_sof comes at a + 513. B's first update is the window at centre row 3,
+pair 0, whose last pixel (row 6, pair 1) arrives at a + 513 + 6 x 512 + 1 =
+a + 3,586 and reaches the table L_u cycles later. A's ranking starts L_r
+cycles after a and reads one word per cycle, so with ``prof_tready`` high it
+clears word 511 at a + L_r + 511. A hold of N cycles after A's first beat
+delays that read by N - H cycles, where H is the number of words that the
+ranking can still pass into the output pipeline during the hold. B is skipped
+when the read of word 511 is not done before B's first update, that is from
+
+.. code-block:: text
+
+   N = 3,586 - 511 + H + L_u - L_r = 3,075 + H + L_u - L_r
+
+L_u and L_r are both about 61 cycles (Gypsophila-LLE Implementation Plan,
+section 6.2), and L_r also includes the flush of the last pairs, so the bound lies a
+few cycles from 3,075. The overflow run finds it by bisection between 2,900
+and 3,100 cycles, each trial starting from a core reset. The RTL skips B from
+a hold of 3,069 cycles on and not at 3,068. A hold of 5,000 cycles that
+begins after beat 488 or 492 still skips the next frame, and one that begins
+after beat 496 or later does not, because the ranking has read every word by
+then.
+
+6. Not covered
+==============
+
+The items below are not checked by the bench.
+
+* ``LANES`` = 1, because the bench may not override parameters.
+* ``scan_en``, which stays low: the forced memory enables, the transparent
+  clock gates and the scan chains are left to the scan checks.
+  ``test_mode`` is raised only for the reset bypass in both_resets.
+* The same-cycle rules of interface 4.3 (a COMMIT, or a shadow write, in the
+  cycle of a pix_sof), because a register access reaches the core two or
+  three cycles after S and its exact cycle cannot be set from the ports.
+* The wrap of PROFILES at 2^32.
+* The drop of a frame at the first pair of row 1,024 when no pix_eof came by
+  row 1,023. It needs another 524,288 pairs, which would double the longest
+  run.
+* Only the ranking's overlap with the next frame is seen at the ports. Which
+  cycle a unit's clock gate opens or closes is judged only by the results.
+* One case per ROI size at the limits. rows1024 has a single frame.
