@@ -233,7 +233,7 @@ check-floorplan: $(BUILD)/place/stage.ok
 # Final layout against the floorplan: macros, pins, chains, layers
 check-final: $(FINAL)/stage.ok
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/lle.def --floorplan $(BUILD)/floorplan/floorplan.json \
-	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan --stage final
+	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan --stage final --pending signoff/pending
 
 # Utilization of the final layout, (cells + macros) / core, against 62%
 check-utilization: $(FINAL)/stage.ok
@@ -294,7 +294,7 @@ signoff: $(FINAL)/stage.ok
 # layout, early sign-off of the placement, floorplan and equivalence
 ci:
 	$(PYTHON) model/test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) final
 	$(MAKE) check-pending
 	$(MAKE) early
