@@ -18,7 +18,7 @@ include tools/eqcheck.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization \
-        check-clock check-feeds scan-sim reset-sim eqcheck check-pending early draft signoff ci clean FORCE
+        check-clock check-feeds scan-sim reset-sim eqcheck check-pending hold-buffers early draft signoff ci clean FORCE
 
 all: place check-floorplan
 
@@ -266,6 +266,9 @@ eqcheck: $(FINAL)/stage.ok
 	$(call run_eqcheck,$(FINAL)/lle.v)
 
 # Negative slack and limit violations of the final stage against the open items
+hold-buffers: $(FINAL)/stage.ok
+	$(PYTHON) scripts/hold_buffers.py $(FINAL)/lle.v
+
 check-pending: $(FINAL)/stage.ok
 	$(PYTHON) scripts/check_pending.py --figures $(FINAL)/figures.txt --pending signoff/pending --name lle
 
