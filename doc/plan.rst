@@ -28,8 +28,12 @@ In scan shift both run at 40.0 ns.
 --------------
 
 ``clk`` enters at the centre of the north edge, in the gap between the third
-and fourth row-buffer macros. The tree is built from two buffer sizes and one
-inverter size, and ``sg13g2_slgcp_1`` is the only clock gate. The insertion
+and fourth row-buffer macros. The tree is built from ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` with ``sg13g2_inv_4`` as its inverter, at most 300 um
+between tree cells, with its trunks on Metal4 and Metal5 and a skew bound of
+0.3 ns. ``sg13g2_slgcp_1`` is the only clock gate. On the final layout the
+insertion delay is 2.445 ns and the skew 0.372 ns at the slow corner (run
+R05); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
 delay must stay at or below 3.0 ns and the skew at or below 0.6 ns over every
 sink of ``clk``, SRAM clock pins included, at every corner. The chip balances
 the readout and the packetizer to 3.0 ns, so the block's own insertion must
@@ -136,9 +140,22 @@ ranking between the candidate table and the previous-profile macro, and the
 calibration and output in the south-east. Macro halos are 40 um. Gaps between
 macros are either routing channels of at least 40 um, or the macros abut.
 
-Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps
-that also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps that carry
-the block's supply pins. TopMetal2 is left to the chip.
+Signals use Metal1 to Metal5. The power grid has Metal1 rails joined by
+stacked vias to TopMetal1 straps (4 um wide, 75.6 um pitch) that carry the
+block's supply pins. Over each upright SRAM, Metal5 straps cross its Metal4
+supply pins and join TopMetal1. Over the rotated SRAMs the Metal4 supply pins
+run along Metal5, so TopMetal1 drops stacked vias onto them directly, and the
+TopMetal1 offset is chosen so that straps of both nets cross every such pin.
+No Metal5 strap runs over the standard cells, which leaves Metal5 to
+signals. TopMetal2 is left to the chip.
+
+The die is 2,988.48 x 1,992.06 um (5.95 mm2, aspect 1.500). Section 6.1's
+formula gives about 2,910 x 1,940 um, but at that width the centred
+row-buffer row comes within 35 um of the east calibration column, so the
+floorplan generator grows the die in 1% steps until every channel is at
+least 40 um. The final utilization is therefore 57.1% (run R06), against
+the target of 62%, which stays open: the macro edges set the die, and the
+cells grew only 9% from synthesis.
 
 6. Budgets
 ==========
@@ -171,20 +188,22 @@ Unit             Cycles  Note
 ================ ======= =====================================================
 lle_pixin        2
 lle_linebuf      3
-lle_conv         12      Plus the flush of the last pairs
-lle_ridge        40
-lle_cand         4
-lle_rank         6       Plus 511 cycles of reads
-lle_calib        10
-lle_axis_out     2
-Total            79      590 cycles with the reads, against 600
+lle_conv         10      8, plus two pairs of flush after the last pair
+lle_ridge        20
+lle_cand         4       Ends with ``rank_start``
+lle_rank         518     From ``rank_start`` to the last beat
+lle_calib        4
+lle_axis_out     2       Into the skid buffer and out on ``prof_*``
+Total            563     Against 600
 ================ ======= =====================================================
 
-The ranking starts about 61 cycles after the last pixel pair and its last beat
-leaves about 590 cycles after it. The next frame's ``pix_sof`` can come 513
-cycles after the last pair, so the ranking overlaps the next frame's first
-rows. The table is idle during those rows (centre rows start at 3), so the two
-never meet.
+The budget of the plan was 79 cycles of pipeline plus 511 of reads (590).
+The units came in shorter, mainly the ridge solver (20 cycles against 40),
+so the ranking starts about 39 cycles after the last pixel pair and its last
+beat leaves about 563 cycles after it. The next frame's ``pix_sof`` can come
+513 cycles after the last pair, so the ranking overlaps the next frame's
+first rows. The table is idle during those rows (centre rows start at 3), so
+the two never meet. The bench measures the figure (``latency_cycles``).
 
 6.3 Overflow bound
 ------------------

@@ -10,7 +10,11 @@ Gypsophila-LLE Units and Pipeline
 ========
 
 Each unit is one module in one file. The top ``lle`` instantiates each unit
-once, except ``lle_ridge``, which is instantiated once per lane.
+once, except ``lle_ridge``, which is instantiated once per lane. The latency
+of each unit, in cycles from its input to its output, is listed in the
+table. ``lle_conv`` also needs the next two pairs, or the flush, before the
+last windows of a row complete, and ``lle_rank`` counts from ``rank_start``
+to its first beat.
 
 ================ ============ ======= =========================================
 Unit             Instance     Latency Contents
@@ -20,16 +24,16 @@ Unit             Instance     Latency Contents
 ``lle_linebuf``  u_linebuf    3       Six row SRAMs as a circular strip,
                                       write of the incoming pair, read of six
                                       rows, capture registers
-``lle_conv``     u_conv       12      Row rotation, vertical filters,
+``lle_conv``     u_conv       8       Row rotation, vertical filters,
                                       horizontal window and filters, flush
-``lle_ridge``    g_lane[l].   40      CORDICs, eigenvalue, directional
+``lle_ridge``    g_lane[l].   20      CORDICs, eigenvalue, directional
                  u_ridge              gradient, divider, acceptance
 ``lle_cand``     u_cand       4       Candidate table, update, sweep, read
                                       and clear for the ranking
-``lle_rank``     u_rank       6       Ranking, previous profile
-``lle_calib``    u_calib      10      Horner polynomials, calibration SRAMs,
+``lle_rank``     u_rank       7       Ranking, previous profile
+``lle_calib``    u_calib      4       Horner polynomials, calibration SRAMs,
                                       register window
-``lle_axis_out`` u_axis_out   2       Skid buffer, AXI4-Stream master
+``lle_axis_out`` u_axis_out   1       Skid buffer, AXI4-Stream master
 ``lle_regport``  u_regport            reg_clk side of the handshake
 ``lle_regs``     u_regs               Registers, shadow set, commit, status
 ================ ============ ======= =========================================
@@ -55,7 +59,12 @@ u_calib.g_bank[0..2].u_ram.u_macro.
 ===============
 
 * Every SRAM output is captured by a register with no logic in front of it,
-  and every SRAM input is driven straight from a register.
+  and every SRAM input is driven straight from a register. One exception
+  stands: the port A address of the candidate table passes one 2:1 select
+  between the update address and the ranking's address, so that
+  ``rank_data`` arrives two cycles after ``rank_read``. Both inputs of the
+  select are registers, and the path has more than 0.6 ns of setup slack at
+  placement.
 * The SRAM wrappers tie the BIST pins inactive and ``A_DLY`` and ``B_DLY`` to
   1, and force the memory enables off while ``scan_en`` is high. Their ports
   are active high: ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``

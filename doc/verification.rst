@@ -24,9 +24,22 @@ tells whether the frame gives a profile. The expected beats always start from
 a fresh block, so a run that resets the core starts the case again from its
 first frame or uses a case whose expectations are computed in segments.
 
-The clocks and the stimulus are timed as follows:
+2. Clocks
+=========
 
-================ ============================================== ========= ========= ======
+``clk`` takes its period from ``+period_ns`` (8.0 ns when absent) and
+``reg_clk`` runs at 40.0 ns. In the runs registers, config, calib,
+core_reset, reg_reset and both_resets every 32nd low phase of ``reg_clk`` is
+1 ns longer, so that its edges slide across the whole ``clk`` cycle and both
+synchronizer latencies occur.
+
+3. Runs
+=======
+
+The runs are listed below. Cycles counts ``clk`` cycles from the start of the
+run, and the time is the simulator's wall-clock time.
+
+=========== ============================================== ========= ========= ======
 Run         Stimulus and checks                            Finding   Cycles    Time
 =========== ============================================== ========= ========= ======
 workload    Case workload, five frames of 20 rows back to  DR-2,     54,549    0.4 s
@@ -36,7 +49,7 @@ stalls      Cases competing and angles (lines at 0, 30, 45 DR-1,     99,099    0
             and 60 degrees) under random ``prof_tready``   DR-4,
             stalls and bursts, and ``pix_valid`` gaps of 1 DR-13
             to 400 cycles. STATUS shows no overflow
-overflow    Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1.0 s
+overflow    Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1.1 s
             cycles after A's first beat skips B and sets
             OVERFLOW, and C is ranked against A. A hold of
             2,900 skips nothing, nor does a hold of 5,000
@@ -44,7 +57,7 @@ overflow    Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1
             the bound (section 5). Holds of 5,000 cycles
             after beats 488 to 508 of a profile, where the
             stream and OVERFLOW must agree
-registers   Reset values, four patterns into every shadow  DR-15     65,835    0.5 s
+registers   Reset values, four patterns into every shadow  DR-15     84,420    0.7 s
             register, read-only registers, ten undefined
             addresses, W1C of each flag, COMMIT with bit 0
             clear, ARMED after COMMIT, after a shadow
@@ -53,14 +66,23 @@ registers   Reset values, four patterns into every shadow  DR-15     65,835    0
             behind the commit, and F2 takes both writes.
             F5 runs with the largest kernels on
             full-contrast stripes, so that every filter
-            output saturates at both limits
+            output saturates at both limits. F6 and F7
+            are random black and white pixels under
+            kernels that make rows rest on gxx saturating
+            at +32,767 in even columns (F6) and on the low
+            bits of the rotation CORDIC in odd columns
+            (F7)
 config      Case config_change. Kernel and threshold       DR-3      39,705    0.3 s
             writes with COMMIT in the middle of frame 0.
             Weight writes with COMMIT about 250 cycles
             after the last pair of frame 1, so that frame
             2's pix_sof changes the active set while frame
-            1 is still ranked. Shadow read-back
-calib       Case calib. All 4,096 window words, reserved             243,184   1.3 s
+            1 is still ranked. ``prof_tready`` is low for
+            1,200 cycles from beat 8 of frame 1's profile,
+            which must end after that pix_sof, so most of
+            the ranking runs after the change. Shadow
+            read-back
+calib       Case calib. All 4,096 window words, reserved             243,184   1.2 s
             words written with ones, 96 words read back,
             CALMODE 1 profiles. One read and one rewrite
             per frame begun during the ranking, which must
@@ -68,12 +90,14 @@ calib       Case calib. All 4,096 window words, reserved             243,184   1
             ``reg_rst_n`` while a window write that the
             core has taken waits for the pass, after which
             the word holds the new value
-rows8       Case rows8, four frames of 8 rows                        19,224    0.2 s
-rows1024    Case rows1024, one frame of 1,024 rows                   525,589   3.5 s
-markers     Case markers, 22 frames of 16 rows with each   DR-14     171,149   1.0 s
+rows8       Case rows8, four frames of 8 rows                        19,224    0.1 s
+rows1024    Case rows1024, one frame of 1,024 rows                   525,589   3.7 s
+markers     Case markers, 24 frames of 16 rows with each   DR-14     188,704   1.1 s
             rule of the pixel input, drops in the first
             rows and two drops in a row, the flags after
-            each fault, and the next good frame's profile
+            each fault, and the next good frame's profile.
+            One drop comes at row 6, pair 1, before the
+            window of centre row 3, pair 0 is complete
 core_reset  Case core_reset. ``rst_n`` alone during a      DR-5      59,736    0.4 s
             frame, after 100 beats of a profile and 2 ns
             after the edge that samples a register write.
@@ -94,7 +118,7 @@ both_resets Case rows8. Both resets during a frame and at  DR-5,     59,185    0
             the first cycle after it is taken
 =========== ============================================== ========= ========= ======
 
-The twelve runs take 10.2 s together. rows1024 takes 3.5 s of it, because its
+The twelve runs take 10.3 s together. rows1024 takes 3.7 s of it, because its
 frame has 524,288 pairs.
 
 4. Figures
@@ -160,4 +184,12 @@ The items below are not checked by the bench.
   run.
 * Only the ranking's overlap with the next frame is seen at the ports. Which
   cycle a unit's clock gate opens or closes is judged only by the results.
+* A ranking start that must wait for an earlier pass or for the reset sweep.
+  A frame's ranking starts at its last candidate update, at least 1,023
+  pairs after its first update, which needs the table clean and therefore
+  the previous ranking's read of word 511. That pass has then issued all its
+  reads, and its pipeline is empty six cycles later. The sweep of the
+  previous profile ends 512 cycles after a core reset, and the first update
+  comes at least 3,072 cycles after it. No port sequence reaches the
+  waiting start of ``lle_rank``.
 * One case per ROI size at the limits. rows1024 has a single frame.
