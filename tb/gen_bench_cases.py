@@ -59,6 +59,23 @@ def stripe_frame(rng, rows):
 EXTREME_KERNELS = {"KG0": 2047, "KG1": 2047, "KG2": 2047, "KG3": 2047, "KD1": 2047, "KD2": 2047,
                    "KD3": 2047, "KE0": 2047, "KE1": -2048, "KE2": 2047, "KE3": -2048}
 
+# Kernels found by a search over frames of random black and white pixels.
+# With GXX_LIMIT_SET many even columns choose a candidate whose row rests on
+# gxx saturating at +32,767. With ROTATION_SET the rows of odd columns rest on
+# the low bits of the rotation CORDIC's late steps.
+GXX_LIMIT_SET = {"KG0": 2047, "KG1": -2048, "KG2": 2047, "KG3": 2047, "KD1": 2047, "KD2": -2048,
+                 "KD3": 2047, "KE0": -1352, "KE1": 1308, "KE2": 2047, "KE3": 2047, "THRESHOLD": 0}
+ROTATION_SET = {"KG0": 0, "KG1": -1593, "KG2": 0, "KG3": 0, "KD1": -2048, "KD2": 0, "KD3": 347,
+                "KE0": 0, "KE1": 80, "KE2": 0, "KE3": 0, "THRESHOLD": 448}
+
+
+def field(name, value):
+    return value & ((1 << model.REGISTERS[model.ADDRESS[name]][1]) - 1)
+
+
+def random_frame(seed, rows):
+    return np.random.default_rng(seed).choice([0, 255], size=(rows, model.COLUMNS)).astype(np.uint8)
+
 
 # ============================================================================
 # Sensitivity checks
@@ -104,6 +121,57 @@ def require(condition, message):
         raise SystemExit(message)
 
 
+def gxx_limit_filters(limit):
+    """frame_filters with the positive limit of gxx in even columns moved to limit."""
+    original = model.frame_filters
+
+    def filters(pixels, kernels):
+        saturate = model.sat16
+        model.sat16 = lambda value: value
+        raw = original(pixels, kernels)
+        model.sat16 = saturate
+        outputs = list(original(pixels, kernels))
+        gxx = outputs[2].copy()
+        gxx[:, 0::2] = np.where(raw[2][:, 0::2] > 32767, limit, gxx[:, 0::2])
+        outputs[2] = gxx
+        return tuple(outputs)
+
+    return filters
+
+
+def rotation_low_bit(step):
+    """cordic_rotation in which, in odd columns, the term x >>> step that a
+    positive angle adds to y has its lowest bit set."""
+
+    def rotation(theta):
+        z = model.int64(theta)
+        x = np.full(z.shape, model.ROTATION_START, dtype=np.int64)
+        y = np.zeros(z.shape, dtype=np.int64)
+        odd = np.zeros(z.shape, dtype=bool)
+        odd[..., 1::2] = True
+        for i, angle in enumerate(model.ATAN):
+            up = z >= 0
+            x_shift = x >> i
+            y_shift = y >> i
+            x_added = np.where(odd, x_shift | 1, x_shift) if i == step else x_shift
+            x, y, z = (np.where(up, x - y_shift, x + y_shift),
+                       np.where(up, y + x_added, y - x_shift),
+                       np.where(up, z - angle, z + angle))
+        return x, y
+
+    return rotation
+
+
+def beats_with(name, replacement, *arguments, **options):
+    """expected_beats with one model function replaced."""
+    original = getattr(model, name)
+    setattr(model, name, replacement)
+    try:
+        return model.expected_beats(*arguments, **options)[0]
+    finally:
+        setattr(model, name, original)
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -124,6 +192,8 @@ def case_registers():
     """F1 keeps the old set after a disarming write, F2 takes it after COMMIT.
 
     F3 is dropped at its first pair, and F5 runs with the largest kernels.
+    F6 and F7 are random black and white pixels with GXX_LIMIT_SET and
+    ROTATION_SET.
     """
     rng = np.random.default_rng(2202)
     rows = 16
@@ -134,10 +204,14 @@ def case_registers():
         line_frame(rng, rows, wave(7.0, 0.5, 200.0), 150),
         two_line_frame(rng, rows, wave(6.3, 1.0, 300.0), wave(9.4, 1.2, 260.0), (160, 90)),
         stripe_frame(rng, rows),
+        random_frame(2825, rows),
+        random_frame(2824, rows),
     ]
     writes = [(2, model.ADDRESS["THRESHOLD"], 448), (2, model.ADDRESS["WS"], 1)]
     writes += [(5, model.ADDRESS[name], value & 0xFFF) for name, value in EXTREME_KERNELS.items()]
-    outcomes = ["profile", "profile", "profile", "dropped", "profile", "profile"]
+    writes += [(6, model.ADDRESS[name], field(name, value)) for name, value in GXX_LIMIT_SET.items()]
+    writes += [(7, model.ADDRESS[name], field(name, value)) for name, value in ROTATION_SET.items()]
+    outcomes = ["profile", "profile", "profile", "dropped", "profile", "profile", "profile", "profile"]
     beats, gives = model.expected_beats(frames, writes, outcomes=outcomes)
     defaults, _ = model.expected_beats(frames, outcomes=outcomes)
     require(not np.array_equal(beats[2], defaults[2]), "registers: F2 does not depend on the committed set")
@@ -153,10 +227,18 @@ def case_registers():
     unsaturated, _ = model.expected_beats(frames, writes, outcomes=outcomes)
     model.sat16 = saturate
     require(not np.array_equal(beats[4], unsaturated[4]), "registers: F5 does not depend on saturation")
+
+    moved = beats_with("frame_filters", gxx_limit_filters(32767 - 1024), frames, writes, outcomes=outcomes)
+    require(np.count_nonzero(beats[5] != moved[5]) >= 4, "registers: F6 does not rest on the gxx limit")
+    low_bit = beats_with("cordic_rotation", rotation_low_bit(9), frames, writes, outcomes=outcomes)
+    require(np.count_nonzero(beats[6] != low_bit[6]) >= 4, "registers: F7 does not rest on rotation step 9")
+    print("registers: F6 differs in %d beats with gxx limit 31,743, F7 in %d with the low bit of step 9 set"
+          % (np.count_nonzero(beats[5] != moved[5]), np.count_nonzero(beats[6] != low_bit[6])))
     return dict(frames=frames, beats=beats, gives=gives, writes=writes)
 
 
 # Marker faults, in the order of the markers run: (kind, row, pair) or None.
+# The last one drops a frame whose first window still waits for pair 2 of row 6.
 MARKER_FAULTS = [
     None,
     ("eol_early", 9, 300),
@@ -179,6 +261,8 @@ MARKER_FAULTS = [
     None,
     ("sof_inside", 12, 0),
     ("sof_inside", 7, 300),
+    None,
+    ("eol_early", 6, 1),
     None,
 ]
 

@@ -983,11 +983,15 @@ module lle_tb;
     send_frame(4);
     drive_idle(ROW_GAP);
 
-    // F5 with the largest kernels, so that every filter output saturates
-    case_writes(5, 0, 99);
-    commit();
-    send_frame(5);
-    drive_idle(ROW_GAP);
+    // F5 with the largest kernels, so that every filter output saturates.
+    // F6 and F7 are random pixels whose rows rest on the gxx limit in even
+    // columns and on the last rotation steps in odd columns.
+    for (int f = 5; f < frame_count; f++) begin
+      case_writes(f, 0, 99);
+      commit();
+      send_frame(f);
+      drive_idle(ROW_GAP);
+    end
     wait_drain(4000);
     check_status(32'h0, "registers, end");
     check_profiles_register(profile_count, "registers");
@@ -1041,10 +1045,26 @@ module lle_tb;
     case_writes(0, 0, 99);
     if (case_write_count(0) > 0)
       commit();
+    // prof_tready is held low from beat 8 of frame 1's profile until after
+    // the pix_sof of frame 2, which replaces the active set in the middle of
+    // that ranking.
     fork
       send_frames(0, frame_count - 1);
       for (int f = 1; f < frame_count; f++)
         config_writes(f);
+      begin
+        wait (profiles_started == 2);
+        hold_beat = 8;
+        hold_request = 1200;
+        wait (hold_left > 0);
+        wait (hold_left == 0);
+        hold_beat = 0;
+        if (sof_cycle[2] == 0)
+          fail("config: prof_tready rose before the pix_sof of frame 2");
+        else
+          note($sformatf("config: pix_sof of frame 2 came %0d cycles before the end of the hold in frame 1's profile",
+                         cycle - sof_cycle[2]));
+      end
     join
     wait_drain(4000);
     check_status(32'h0, "config");
@@ -1151,13 +1171,15 @@ module lle_tb;
   // ==========================================================================
 
   // The fault of each frame of case markers, in the order of the generator.
-  int marker_kind [22] = '{FAULT_NONE, FAULT_EOL_EARLY, FAULT_NONE, FAULT_EOL_MISSING, FAULT_NONE,
+  int marker_kind [24] = '{FAULT_NONE, FAULT_EOL_EARLY, FAULT_NONE, FAULT_EOL_MISSING, FAULT_NONE,
                            FAULT_EOF_NO_EOL, FAULT_NONE, FAULT_SOF_INSIDE, FAULT_NONE, FAULT_NO_EOF,
                            FAULT_NONE, FAULT_SHORT, FAULT_NONE, FAULT_SOF_EOL, FAULT_NONE,
                            FAULT_SOF_INSIDE, FAULT_NONE, FAULT_EOL_EARLY, FAULT_NONE,
-                           FAULT_SOF_INSIDE, FAULT_SOF_INSIDE, FAULT_NONE};
-  int marker_row  [22] = '{0, 9, 0, 11, 0, 12, 0, 10, 0, 15, 0, 5, 0, 0, 0, 2, 0, 6, 0, 12, 7, 0};
-  int marker_pair [22] = '{0, 300, 0, 511, 0, 200, 0, 137, 0, 511, 0, 511, 0, 0, 0, 5, 0, 3, 0, 0, 300, 0};
+                           FAULT_SOF_INSIDE, FAULT_SOF_INSIDE, FAULT_NONE, FAULT_EOL_EARLY,
+                           FAULT_NONE};
+  int marker_row  [24] = '{0, 9, 0, 11, 0, 12, 0, 10, 0, 15, 0, 5, 0, 0, 0, 2, 0, 6, 0, 12, 7, 0, 6, 0};
+  int marker_pair [24] = '{0, 300, 0, 511, 0, 200, 0, 137, 0, 511, 0, 511, 0, 0, 0, 5, 0, 3, 0, 0, 300, 0,
+                           1, 0};
 
   function automatic logic [31:0] marker_flag(input int kind);
     case (kind)
