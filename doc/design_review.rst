@@ -52,7 +52,7 @@ DR-9   medium    512x64 data and mask pins need 1.05 ns of hold   SRAM clocks le
 DR-10  medium    Rotated macros' Metal4 supply pins run parallel  A macro grid drops stacked vias from TopMetal1   Floorplan check (every SRAM supply pin has a
                  to Metal5 and miss the straps                    onto them                                        via) and the sign-off macros and grid checks
                                                                                                                    (R07)
-DR-11  low       No locked limit on insertion, skew or            The project's own scripts measure insertion,     Own checks (R05): insertion 2.445 ns, skew 0.372
+DR-11  low       No locked limit on insertion, skew or            The project's own scripts measure insertion,     Own checks (R06): insertion 2.323 ns, skew 0.408
                  utilization                                      skew over every sink, and utilization            ns at slow; utilization 0.571 fails and is
                                                                                                                    listed
 DR-12  low       The locked cell ceiling allows 210,000 cells     Kept as a ceiling; LANES is set from the first   R01: 105,088 cells at LANES = 2

@@ -38,18 +38,18 @@ use Metal1 to Metal5 only.
 
 The block's own insertion delay of ``clk`` on the final layout is given
 below, measured by ``make check-clock`` over every flip-flop and SRAM clock
-pin (run R05).
+pin (run R06).
 
 ======== ============= ========
 Corner   Insertion     Skew
 ======== ============= ========
-slow     2.445 ns      0.372 ns
-fast     1.057 ns      0.148 ns
+slow     2.323 ns      0.408 ns
+fast     1.006 ns      0.163 ns
 ======== ============= ========
 
 The readout and the packetizer are balanced to 3.0 ns of insertion on
 system-synchronous links, so the chip pads the block's clock pin by the
-difference (about 0.55 ns at the slow corner). The port budgets of the
+difference (about 0.68 ns at the slow corner). The port budgets of the
 specification count from the mean clock arrival at the block's own
 registers. ``reg_clk`` has about 1.3 ns of insertion, and no budget
 applies to it because the register port is a four-phase handshake.

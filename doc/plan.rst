@@ -32,8 +32,8 @@ and fourth row-buffer macros. The tree is built from ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` with ``sg13g2_inv_4`` as its inverter, at most 300 um
 between tree cells, with its trunks on Metal4 and Metal5 and a skew bound of
 0.3 ns. ``sg13g2_slgcp_1`` is the only clock gate. On the final layout the
-insertion delay is 2.445 ns and the skew 0.372 ns at the slow corner (run
-R05); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
+insertion delay is 2.323 ns and the skew 0.408 ns at the slow corner (run
+R06); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
 delay must stay at or below 3.0 ns and the skew at or below 0.6 ns over every
 sink of ``clk``, SRAM clock pins included, at every corner. The chip balances
 the readout and the packetizer to 3.0 ns, so the block's own insertion must

@@ -350,3 +350,11 @@ With ``prof_tready`` high, one profile is sent per (R + 1) x 512 cycles, and
 the last beat of a frame leaves at most 600 cycles after the frame's last
 pixel pair. The latency is the pipeline's fill plus 511 cycles of ranking,
 because the ranking can start only after the last candidate update.
+
+9. Revision
+===========
+
+The RTL is frozen at commit ece526d, the first that holds every unit at
+full size. The layout, the sign-off runs and the records in ``runs/`` are
+made from it. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in ``runs/``.

@@ -23,7 +23,7 @@ scan-sim            16 chains, pattern out after        pass    chain 3 given 74
                     exactly the chain length                    model that ignores SCE
 reset-sim           control outputs never X after       pass    netlist with the resets of
                     reset (Poppy, four states)                  u_axis_out and u_regport tied off
-eqcheck             final netlist = RTL, scan held off  pass    not yet run on a bad netlist
+eqcheck             final netlist = RTL, scan held off  pass    one NAND2 swapped for a NOR2 (R06)
 check-pending       final slack and limits against      FAIL    192 max_capacitance (flow only)
                     signoff/pending
 ==================  ==================================  ======  =====================================
@@ -66,3 +66,10 @@ setup slack 0.399 ns (flow 0.403) and hold slack 0.083 ns (flow 0.102 at
 the fast corner), with electrical passing. The flow's 192 capacitance
 violations come from the platform's 512x64 Liberty, and sign-off did not
 report them.
+
+The equivalence check was later run on a copy of R06's final netlist in
+which one ``sg13g2_nand2_1`` was replaced by ``sg13g2_nor2_1``. The tool
+ended with no proof and no counterexample (``Verdict: INCONCLUSIVE (exit 2)``,
+1,262 registers of the reference left unknown), so ``make eqcheck`` failed
+on it, as every exit other than 0 does. The fault was not shown as a
+difference, only as a missing proof.

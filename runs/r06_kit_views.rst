@@ -56,3 +56,39 @@ pin that its chain drives (DR-9):
 
 The SRAM inputs take 945 buffers, about one for every three of the 3,204
 SRAM input pins.
+
+Own checks of the final layout
+==============================
+
+``make signoff`` ran the project's own checks on R06's final layout:
+
+.. code-block:: text
+
+   slow  insertion 2.323 ns, skew 0.408 ns, earliest 1.915 ns, flop mean 2.224 ns
+   fast  insertion 1.006 ns, skew 0.163 ns, earliest 0.843 ns, flop mean 0.972 ns
+   worst slew on the tree 0.128 ns at u_regs.u_clkgate.u_cell/GCLK
+   utilization 0.5709 (band 0.59 to 0.65): FAIL
+   SCAN SHIFT PASS: 16 chains
+   RESET X PASS: 600 samples of the control outputs, none unknown
+   eqcheck: Verdict: EQUIVALENT (exit 0)
+
+The SRAM clock pins lead their registers by 0.101 to 0.282 ns at the slow
+corner, inside the 0.3 ns that the plan allows.
+
+Size at 62%
+===========
+
+On this layout the standard cells take 1,753,267 um2 and the SRAMs
+1,583,797 um2. At 62% utilization and 3:2 these give
+
+.. code-block:: text
+
+   core = (1,753,267 + 1,583,797) / 0.62 = 5.382 mm2  ->  2,841 x 1,894 um
+   die  = core + 10.08 um left and right, 11.34 um top and bottom
+        = 2,862 x 1,917 um (5.49 mm2)
+
+against the 2,988.48 x 1,992.06 um die of the layout. The south edge alone
+needs about 2,902 um (three candidate-table SRAMs, one calibration SRAM, the
+channels and the test-pin window), and the row-buffer row with the east
+calibration column about 2,958 um, so the present macro arrangement cannot
+reach 62%.
