@@ -97,33 +97,37 @@ reason = "test mode bypasses lle_rst_sync so that the tester drives the resets"
 
 
 def straps(def_text, net):
-    """x centres (um) and y span of the net's vertical TopMetal1 straps in a DEF."""
+    """{x centre (um): [(y low, y high)]} of the net's vertical TopMetal1 straps in a DEF."""
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
     body = re.search(rf"^\s*- {net} .*?;\s*$", def_text.split("\nSPECIALNETS", 1)[1], re.S | re.M)
     if not body:
         sys.exit(f"signoff_draft: no special net {net}")
-    centres, low, high = set(), None, None
+    segments = {}
     for x0, y0, x1, y1 in re.findall(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)",
                                      body.group(0)):
         if x1 in ("*", x0) and y1 != "*":
-            centres.add(int(x0) / scale)
-            low = int(y0) / scale if low is None else min(low, int(y0) / scale)
-            high = int(y1) / scale if high is None else max(high, int(y1) / scale)
-    if not centres:
+            low, high = sorted((int(y0) / scale, int(y1) / scale))
+            segments.setdefault(int(x0) / scale, []).append((low, high))
+    if not segments:
         sys.exit(f"signoff_draft: no TopMetal1 straps of {net}")
-    return sorted(centres), low, high
+    return segments
 
 
 def feed_points(text):
-    """{net: [(x, y)]} where each net's straps cross its chip straps."""
+    """{net: [(x, y)]} where each net's straps cross its chip straps.
+
+    Some straps are short (over a macro corner), so a crossing counts only
+    where that strap itself reaches the chip strap's y."""
     points = {}
     for net in ("VDD", "VSS"):
-        xs, low, high = straps(text, net)
+        segments = straps(text, net)
+        top = max(high for spans in segments.values() for _, high in spans)
         points[net] = []
         y = FEED_OFFSET[net]
-        while y <= high:
-            if y >= low:
-                points[net] += [(round(x, 2), round(y, 2)) for x in xs]
+        while y <= top:
+            for x in sorted(segments):
+                if any(low <= y <= high for low, high in segments[x]):
+                    points[net].append((round(x, 2), round(y, 2)))
             y += FEED_PITCH
     return points
 
