@@ -43,7 +43,7 @@ DR-6   medium    prof_tready held low past about 3,070 cycles at  The next frame
 DR-7   medium    A goal of 512 cycles a row fails at one lane     The locked goal scales by LANES                  Workload figures profile_cycles 10,752, roi_rows
                                                                                                                    20, lanes 2: ratio 1.0
 DR-8   medium    2.1 mm2 of synthesized cells grows 15 to 20%     The die is sized from synthesized cell area      R01 and R06: cells grew 9%, and the macro edges,
-                 through the tree and repair, so a 62% die        times 1.2; area is the binding budget            not the area, set the die; utilization 0.571 is
+                 through the tree and repair, so a 62% die        times 1.2; area is the binding budget            not the area, set the die; utilization 0.565 is
                  finishes near 70%                                                                                 open
 DR-9   medium    512x64 data and mask pins need 1.05 ns of hold   SRAM clocks lead their registers by up to 0.3    R02: 268 SRAM input pins short at placement; R03
                  at the slow corner, and delay cells are excluded ns; hold buffers at the pin edges are budgeted   and R04: 838 hold buffers at CTS and 1,870 in
@@ -52,8 +52,8 @@ DR-9   medium    512x64 data and mask pins need 1.05 ns of hold   SRAM clocks le
 DR-10  medium    Rotated macros' Metal4 supply pins run parallel  A macro grid drops stacked vias from TopMetal1   Floorplan check (every SRAM supply pin has a
                  to Metal5 and miss the straps                    onto them                                        via) and the sign-off macros and grid checks
                                                                                                                    (R07)
-DR-11  low       No locked limit on insertion, skew or            The project's own scripts measure insertion,     Own checks (R06): insertion 2.323 ns, skew 0.408
-                 utilization                                      skew over every sink, and utilization            ns at slow; utilization 0.571 fails and is
+DR-11  low       No locked limit on insertion, skew or            The project's own scripts measure insertion,     Own checks (R08): insertion 2.421 ns, skew 0.363
+                 utilization                                      skew over every sink, and utilization            ns at slow; utilization 0.565 fails and is
                                                                                                                    listed
 DR-12  low       The locked cell ceiling allows 210,000 cells     Kept as a ceiling; LANES is set from the first   R01: 105,088 cells at LANES = 2
                                                                   synthesis to come nearest 105,000

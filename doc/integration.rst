@@ -27,7 +27,7 @@ SPEF           extracted by the sign-off run only          open
 2. Outline and pins
 ===================
 
-The die is 2,988.48 x 1,992.06 um (5.95 mm2). The pixel pins, ``clk`` and
+The die is 3,005.28 x 2,003.40 um (6.02 mm2). The pixel pins, ``clk`` and
 ``rst_n`` lie at the centre of the north edge, in the gap between the third
 and fourth row-buffer SRAMs. The profile stream is on the east edge, the
 register port on the west edge and the test pins on the south edge. Signals
@@ -38,18 +38,18 @@ use Metal1 to Metal5 only.
 
 The block's own insertion delay of ``clk`` on the final layout is given
 below, measured by ``make check-clock`` over every flip-flop and SRAM clock
-pin (run R06).
+pin (run R08).
 
 ======== ============= ========
 Corner   Insertion     Skew
 ======== ============= ========
-slow     2.323 ns      0.408 ns
-fast     1.006 ns      0.163 ns
+slow     2.421 ns      0.363 ns
+fast     1.043 ns      0.144 ns
 ======== ============= ========
 
 The readout and the packetizer are balanced to 3.0 ns of insertion on
 system-synchronous links, so the chip pads the block's clock pin by the
-difference (about 0.68 ns at the slow corner). The port budgets of the
+difference (about 0.58 ns at the slow corner). The port budgets of the
 specification count from the mean clock arrival at the block's own
 registers. ``reg_clk`` has about 1.3 ns of insertion, and no budget
 applies to it because the register port is a four-phase handshake.
@@ -62,7 +62,7 @@ The block's supply pins are TopMetal1 straps, 4 um wide at a pitch of
 figures of the sign-off run assume that the chip's TopMetal2 straps run east
 to west in VDD and VSS pairs every 150 um, VDD at y = 40 um and VSS at
 y = 115 um from the block's origin, and feed the block where they cross its
-straps (546 VDD and 520 VSS points). If the chip's straps differ, ``make
+straps (560 VDD and 520 VSS points in run R08). If the chip's straps differ, ``make
 draft`` regenerates the feed points from the final DEF. The locked limit of
 3% static drop per rail is the block's own share, and the chip's drop above
 TopMetal1 adds to it.

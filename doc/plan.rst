@@ -32,8 +32,8 @@ and fourth row-buffer macros. The tree is built from ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` with ``sg13g2_inv_4`` as its inverter, at most 300 um
 between tree cells, with its trunks on Metal4 and Metal5 and a skew bound of
 0.3 ns. ``sg13g2_slgcp_1`` is the only clock gate. On the final layout the
-insertion delay is 2.323 ns and the skew 0.408 ns at the slow corner (run
-R06); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
+insertion delay is 2.421 ns and the skew 0.363 ns at the slow corner (run
+R08); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
 delay must stay at or below 3.0 ns and the skew at or below 0.6 ns over every
 sink of ``clk``, SRAM clock pins included, at every corner. The chip balances
 the readout and the packetizer to 3.0 ns, so the block's own insertion must
@@ -149,11 +149,13 @@ TopMetal1 offset is chosen so that straps of both nets cross every such pin.
 No Metal5 strap runs over the standard cells, which leaves Metal5 to
 signals. TopMetal2 is left to the chip.
 
-The die is 2,988.48 x 1,992.06 um (5.95 mm2, aspect 1.500). Section 6.1's
+The die is 3,005.28 x 2,003.40 um (6.02 mm2, aspect 1.500). Section 6.1's
 formula gives about 2,910 x 1,940 um, but at that width the centred
 row-buffer row comes within 35 um of the east calibration column, so the
 floorplan generator grows the die in 1% steps until every channel is at
-least 40 um. The final utilization is therefore 57.1% (run R06), against
+least 40 um. Abutted SRAMs stand 3.4 um apart, so that 3.2 um of PWell
+separates their buried layers (well rules NBL.c and NBL.d). The final
+utilization is therefore 56.5% (run R08), against
 the target of 62%, which stays open: the macro edges set the die, and the
 cells grew only 9% from synthesis.
 

@@ -12,7 +12,8 @@ hold, from the flow's stage reports (placement and CTS on estimated wires,
 later stages on extracted parasitics). Area is the standard-cell area in
 um2, utilization is (cells + macros) / core. R01 to R05 ran on the working
 tree between commits 0dbe2e1 and a35a32c; R06 is the flow of commit a35a32c,
-unchanged since, whose final database is signed off by R07.
+whose final database was signed off by R07, and R08 the flow of commit
+bbcc966 after R07's fixes.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -30,6 +31,7 @@ R06    cts        +0.453 0        +0.209   +0.100   0        --       --      1,
 R06    grt        +0.486 0        +0.204   +0.100   0        --       --      1,741,336 0.569
 R06    route      +0.540 0        +0.176   +0.050   0        0        --      1,741,499 0.569
 R06    eco, final +0.541 0        +0.342   +0.140   0        0        --      1,753,267 0.571
+R08    eco, final +0.502 0        +0.338   +0.137   0        0        --      1,757,011 0.565
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 is synthesis before any repair, with ideal clocks and fan-out wires.
