@@ -25,7 +25,17 @@ Skew, slow / fast        0.408/0.163    0.363/0.144
 Feed points VDD / VSS    546 / 520      560 / 520
 ======================== ============== ==============
 
-The feed-point check passes on the new configuration. The full DRC deck,
+The feed-point check passes on the new configuration, and
+``signoff run signoff/lle.toml --only ir`` on R08 passes both rails:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1500 s
+         note: static, with ideal supplies: VDD at the 560 points of
+         power.sources; VSS at the 520 points of power.sources
+   Total power 9.53e-02 W, percentage drop 0.06 % (VDD and VSS)
+
+ The full DRC deck,
 which alone judges the well rules, was not run on R08 (it took about
 two hours in R07), so the three DRC rows stay in ``signoff/pending`` until
 the next full sign-off. The layout picture of the README is R08's.

@@ -20,7 +20,8 @@ and the previous-profile SRAM on the west edge.
 
 **The block is not signed off.** The full `signoff run signoff/lle.toml`
 of run R07 (commit 72400d6, the layout of R06) gave SIGNOFF FAIL: 27
-checks pass, and drc, ir and record fail. The open items are listed below
+checks pass, and drc, ir and record failed. The ir fault is fixed and
+`signoff --only ir` passes on R08. The open items are listed below
 and in `signoff/pending`.
 
 Closed:
@@ -33,7 +34,7 @@ Closed:
 - Full-size RTL of every unit at LANES = 2 (105,088 cells), frozen at
   commit ece526d.
 - Layout from synthesis to GDS with scan (16 chains), clock tree, routing
-  and a scripted ECO; CI runs it all in about 26 minutes.
+  and a scripted ECO; CI runs it all in 14 minutes (commit bbcc966).
 
 Open:
 - Utilization 0.565 against 62%: the macro edges set the die (runs R01,
@@ -47,8 +48,6 @@ Open:
 - DRC: 44 markers of the well rules NBL.c, NBL.d and NW.b1 in the 1.0 um
   gaps between abutted row-buffer SRAMs (R07). The gap is 3.4 um since R08;
   the next full sign-off must show it clean.
-- IR: the VSS feed-point list put 12 sources on a strap where it does not
-  reach (R07). The generator is fixed; VSS drop is not yet judged.
 - The sign-off record (`runs/signoff.csv`) needs a whole run with
   `--record`, which has not been made.
 
@@ -76,7 +75,7 @@ therefore one layout behind R08.
 | Die | 3:2, < 7 mm2 | 3,005.28 x 2,003.40 um, aspect 1.500, 6.02 mm2 | R08 |
 | Utilization | 62% | **56.5%, open** | R08 |
 | Signal layers | Metal1 to Metal5 | routing check passes | R07 |
-| Static IR drop per rail | <= 3% | VDD 0.05% (94.9 mW); VSS not judged, the feed-point list had a fault (fixed since, not re-run) | R07 |
+| Static IR drop per rail | <= 3% | 0.06% on VDD and on VSS at 95.3 mW (`signoff --only ir`), with feed points at assumed chip strap crossings | R08 |
 | DRC and LVS | clean, no waiver | DRC **44 well-rule markers** between abutted SRAMs (gap widened since, not re-run); LVS 12 of 12 pass | R07 |
 | Cells | about 105,000 | 105,088 at LANES = 2 | R01 |
 | SRAMs | 13 | 13 (1.584 mm2) | R01 |
