@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk    RTL against the last netlist of the flow, with eqcheck
+# equivalence.mk    RTL against the last netlist of the flow, with eqcheck
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 
-# run_eqcheck NETLIST: reference without the scan outputs, netlist copy
+# run_equivalence NETLIST: reference without the scan outputs, netlist copy
 # without them, scan held off by constants; only exit 0 passes
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in $(EQCHECK_DIR)/out
 	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(TECH_SLOW_LIB_FILES)) --remove-port scan_out \
