@@ -14,11 +14,11 @@ PYTHON       := python3
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization \
-        check-clock check-feeds scan-sim reset-sim eqcheck check-pending hold-buffers early draft signoff ci clean FORCE
+        check-clock check-feeds scan-sim reset-sim equivalence check-pending hold-buffers early draft signoff ci clean FORCE
 
 all: place check-floorplan
 
@@ -262,8 +262,8 @@ reset-sim: $(FINAL)/stage.ok
 	$(call run_netlist_sim,$(FINAL)/lle.v,scripts/sim/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x.log,)
 
 # RTL against the final netlist, scan held off
-eqcheck: $(FINAL)/stage.ok
-	$(call run_eqcheck,$(FINAL)/lle.v)
+equivalence: $(FINAL)/stage.ok
+	$(call run_equivalence,$(FINAL)/lle.v)
 
 # Negative slack and limit violations of the final stage against the open items
 hold-buffers: $(FINAL)/stage.ok
@@ -286,7 +286,7 @@ draft: $(BUILD)/lle.toml.draft
 
 # Own checks of the final layout, then the whole sign-off; every check runs,
 # and the target fails if any one failed
-OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim eqcheck
+OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence
 
 signoff: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -302,7 +302,7 @@ ci:
 	$(MAKE) check-pending
 	$(MAKE) early
 	$(MAKE) check-final
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD)
