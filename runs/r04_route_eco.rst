@@ -35,9 +35,8 @@ eco, final        +0.403    0.000     +0.304     +0.102     0        0.571
 
 Slack is in ns at the flow's constraints (``lle_flow.sdc``), routed stages
 on extracted parasitics. The ECO inserted 1,870 hold buffers in one round
-(``RCX-0911 Round 1 kept: setup slack 0.403, total 0.000, hold slack
-0.102``); a second round changed nothing. No antenna violation and no
-router marker remain (``drt::check_drc: 0 violations``).
+(the first round kept setup slack 0.403 ns, no negative total, and hold slack 0.102 ns); a second round changed nothing. No antenna violation and no
+router marker remain (the router's own check reports 0 violations).
 
 Open: 192 ``max_capacitance`` violations on ``A_DOUT`` of the three
 512x64 SRAMs. The platform's copy of that Liberty gives

@@ -22,8 +22,8 @@ check-feeds         [power] sources = strap crossings   pass    lle.toml missing
 scan-sim            16 chains, pattern out after        pass    chain 3 given 747 for 748; clock gate
                     exactly the chain length                    model that ignores SCE
 reset-sim           control outputs never X after       pass    netlist with the resets of
-                    reset (Poppy, four states)                  u_axis_out and u_regport tied off
-eqcheck             final netlist = RTL, scan held off  pass    one NAND2 swapped for a NOR2 (R06)
+                    reset (simulator, four states)              u_axis_out and u_regport tied off
+equivalence         final netlist = RTL, scan held off  pass    one NAND2 swapped for a NOR2 (R06)
 check-pending       final slack and limits against      FAIL    192 max_capacitance (flow only)
                     signoff/pending
 ==================  ==================================  ======  =====================================
@@ -69,7 +69,7 @@ report them.
 
 The equivalence check was later run on a copy of R06's final netlist in
 which one ``sg13g2_nand2_1`` was replaced by ``sg13g2_nor2_1``. The tool
-ended with no proof and no counterexample (``Verdict: INCONCLUSIVE (exit 2)``,
-1,262 registers of the reference left unknown), so ``make eqcheck`` failed
+ended with no proof and no counterexample (no answer, exit 2,
+1,262 registers of the reference left unknown), so ``make equivalence`` failed
 on it, as every exit other than 0 does. The fault was not shown as a
 difference, only as a missing proof.

@@ -70,7 +70,7 @@ Own checks of the final layout
    utilization 0.5709 (band 0.59 to 0.65): FAIL
    SCAN SHIFT PASS: 16 chains
    RESET X PASS: 600 samples of the control outputs, none unknown
-   eqcheck: Verdict: EQUIVALENT (exit 0)
+   equivalence: proved (exit 0)
 
 The SRAM clock pins lead their registers by 0.101 to 0.282 ns at the slow
 corner, inside the 0.3 ns that the plan allows.
