@@ -12,8 +12,11 @@ Gypsophila-LLE Design Review
 The plan and its limits were reviewed by reading, before design work, by
 reviewers who had no part in the plan. Each finding below was shown with a
 concrete failing case. A second reading of the plan added the findings
-DR-13 to DR-16. The "Covered by" column names the test or run that shows the
-fix and its result. Runs named R01 to R07 are recorded in ``runs/``.
+DR-13 to DR-18. The macro arrangement of plan section 5.1, which replaced the
+first one to reach 62% utilization, was read by a reviewer who had no part in
+it, with the requirements and a first placement and global route (run R09),
+and gave DR-19 to DR-22. The "Covered by" column names the test or run that
+shows the fix and its result. Runs are recorded in ``runs/``.
 
 2. Findings
 ===========
@@ -68,6 +71,18 @@ DR-15  medium    Shadow writes after a commit give a frame half   Any shadow wri
 DR-16  medium    A reset of one domain clears the crossing        Payload registers have no reset and stay         Bench run reg_reset (70 points of a write, 24 of
                  payload while the other side samples it          unchanged until the other side has seen the      a read): passes
                                                                   request or completion fall
+DR-19  medium    Candidate bank 0's pin edge runs along the west  Channels beside a macro's end are 80 um wide     R10 global route: no overflow (R09: 30 tracks
+                 end of bank 1 in a 40 um channel, the only way   where a pin edge runs along it (candidate banks  over the adjusted capacity on 21 edges, 19 of
+                 out for its 110 connected pins there, against    0 and 1, row buffer 5 and calibration bank 2)    them in that channel); setup +0.516 ns
+                 about 100 usable tracks
+DR-20  low       The plan gave 6.4 to 6.7 ns of SRAM read access; Plan section 4 states 6.8 to 7.0 ns and the     Stage reports sram_read.rpt of every run
+                 the placed 512x32 reads in up to 7.0 ns, which   0.43 ns left for the wire
+                 leaves 0.43 ns, not 0.73
+DR-21  low       The TopMetal1 strap offset was the first that    The offset is the middle of the working range    Floorplan of R10 (offset 28.06 um); sign-off
+                 reaches every turned macro's supply pins, 0.01   (15.53 to 40.58 um)                              macros and grid checks on the final layout
+                 um inside the working range
+DR-22  low       Plan section 2.2 placed the clk entry at the     The text gives the entry 104 um west of the      Plan sections 2.2 and 5.1
+                 centre of the north edge                         centre
 ====== ========= ================================================ ================================================ ================================================
 
 DR-11 and DR-12 were not adopted into the locked limits. The cell figure of

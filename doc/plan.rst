@@ -27,8 +27,8 @@ In scan shift both run at 40.0 ns.
 2.2 Clock tree
 --------------
 
-``clk`` enters at the centre of the north edge, in the gap between the third
-and fourth row-buffer macros. The tree is built from ``sg13g2_buf_8`` and
+``clk`` enters on the north edge, in the gap between the third and fourth
+row-buffer macros, about 100 um west of the centre (section 5.1). The tree is built from ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` with ``sg13g2_inv_4`` as its inverter, at most 300 um
 between tree cells, with its trunks on Metal4 and Metal5 and a skew bound of
 0.3 ns. ``sg13g2_slgcp_1`` is the only clock gate. On the final layout the
@@ -102,9 +102,11 @@ Previous profile  RM_IHPSG13_2P_512x32_c2_bm_bist   1     685.49 x 219.77  u_ran
 Calibration       RM_IHPSG13_1P_512x64_c2_bm_bist   3     784.48 x 191.34  u_calib.g_bank[*]
 ================= ================================= ===== ================ ============
 
-At the slow corner an SRAM gives read data 6.4 to 6.7 ns after its clock, so
-every SRAM output is captured by a register with no logic in front of it, and
-every SRAM input is driven straight from a register. Its inputs need 0.85 ns
+At the slow corner an SRAM gives read data 6.8 to 7.0 ns after its clock
+with the slews of the placed design. After the 0.24 ns of uncertainty and the
+capture register's setup of about 0.33 ns, some 0.43 ns remain for the wire,
+so every SRAM output is captured by a register with no logic in front of it,
+and every SRAM input is driven straight from a register. Its inputs need 0.85 ns
 of hold (1.05 ns on the data and mask pins of the 512x64) at the slow corner.
 Delay cells are excluded, so the rest of the hold is met with buffers at the
 pin edges, which the area budget includes.
@@ -112,52 +114,71 @@ pin edges, which the area budget includes.
 5. Floorplan
 ============
 
-The die is a 3:2 rectangle, under 7 mm2, at 62% utilization measured as
+The die is a 3:2 rectangle of at most 5.5 mm2 at 62% utilization, measured as
 (standard-cell area + macro area) / core area on the final layout. The macros
-are placed along the edges with their pin edges facing the logic that uses
-them, so that the data flows from north to south and then east.
+stand along the edges with their pin edges facing the logic that uses them,
+so that the data flows from north to south and then east.
 
-================= ====== ========================= =============================
-Group             Edge   Orientation               Placement
-================= ====== ========================= =============================
-Row buffer, 6     north  pins south                One row centred on the die,
-                                                   80 um gap for ``clk`` and the
-                                                   pixel pins
-Candidate table   south  pins north                West and centre of the south
-                                                   edge
-Calibration, 1    south  pins north                East end of the south edge
-Calibration, 2    east   rotated, pins west        Above the south-east one,
-                                                   with a window for the
-                                                   profile pins
-Previous profile  west   rotated, pins east        South part of the west edge,
-                                                   register pins above it
-================= ====== ========================= =============================
+5.1 Macro arrangement
+---------------------
+
+The groups are placed as listed below. Turned macros have their pin edge on
+a long side that faces the core.
+
+================= ========== ==================== ===================================
+Group             Edge       Orientation          Placement
+================= ========== ==================== ===================================
+Row buffer, 6     north      R0, pins south       One row under the north edge, two
+                                                  abutted sets of three with an 80 um
+                                                  gap for ``clk`` and the pixel pins
+Calibration 0     south      MX, pins north       South-east corner
+Calibration 1, 2  east       R270, pins west      Stacked, abutted, from the
+                                                  north-east corner down
+Candidate 0       west       R90, pins east       South-west corner
+Candidate 1, 2    south      MX, pins north       Abutted, east of candidate 0
+Previous profile  west       R90, pins east       Above candidate 0
+================= ========== ==================== ===================================
+
+The arrangement follows from the edge lengths of a core sized at 62%, about
+2,849 x 1,890 um. The row-buffer row is 2,509 um long. Centred, it needs
+2,972 um together with the turned calibration column and its channel, so the
+row is moved west until it stands 80 um from the column, which puts the
+``clk`` entry 104 um west of the centre. The south edge cannot hold the
+three candidate banks (2,063 um abutted) and calibration bank 0 (784 um)
+with a channel, so candidate bank 0 is turned into the south-west corner,
+where its pins face the same corner as those of banks 1 and 2. The west edge
+then carries candidate bank 0 and the previous profile (1,411 um), which
+leaves 166 um for the 83 register pins below the row buffer. The east edge
+carries the two turned calibration banks (1,575 um) and leaves a window of
+122 um for the 68 profile pins between them and bank 0. On the south edge
+390 um remain between candidate bank 2 and calibration bank 0 for the 34
+test pins.
 
 The line buffer's capture registers lie just below the row macros, with the
 vertical filters below them. The horizontal filters and the two ridge solvers
-fill the centre. The candidate update lies above the candidate table, the
-ranking between the candidate table and the previous-profile macro, and the
-calibration and output in the south-east. Macro halos are 40 um. Gaps between
-macros are either routing channels of at least 40 um, or the macros abut.
+fill the centre. The candidate update and the ranking lie in the south-west
+between the candidate banks and the previous profile, and the calibration
+and output units in the south-east, next to the profile window. Macro halos
+are 40 um. Gaps between macros are either routing channels of at least 40 um,
+or the macros abut. Where a pin edge runs along the end of another macro,
+the channel is 80 um, because every pin beside that macro must leave through
+it (about 110 connected pins of candidate bank 0 and 97 of calibration bank
+2). Abutted macros stand 3.4 um apart, so that 3.2 um of PWell separates
+their buried layers (well rules NBL.c and NBL.d). Macro rows are snapped to the
+placement rows, so stacked macros stand up to one row height further apart.
+
+5.2 Power grid
+--------------
 
 Signals use Metal1 to Metal5. The power grid has Metal1 rails joined by
 stacked vias to TopMetal1 straps (4 um wide, 75.6 um pitch) that carry the
 block's supply pins. Over each upright SRAM, Metal5 straps cross its Metal4
-supply pins and join TopMetal1. Over the rotated SRAMs the Metal4 supply pins
+supply pins and join TopMetal1. Over the turned SRAMs the Metal4 supply pins
 run along Metal5, so TopMetal1 drops stacked vias onto them directly, and the
-TopMetal1 offset is chosen so that straps of both nets cross every such pin.
-No Metal5 strap runs over the standard cells, which leaves Metal5 to
+TopMetal1 offset is the middle of the range of offsets at which straps of
+both nets cross every such pin, which leaves the short pins a margin on both
+sides. No Metal5 strap runs over the standard cells, which leaves Metal5 to
 signals. TopMetal2 is left to the chip.
-
-The die is 3,005.28 x 2,003.40 um (6.02 mm2, aspect 1.500). Section 6.1's
-formula gives about 2,910 x 1,940 um, but at that width the centred
-row-buffer row comes within 35 um of the east calibration column, so the
-floorplan generator grows the die in 1% steps until every channel is at
-least 40 um. Abutted SRAMs stand 3.4 um apart, so that 3.2 um of PWell
-separates their buried layers (well rules NBL.c and NBL.d). The final
-utilization is therefore 56.5% (run R08), against
-the target of 62%, which stays open: the macro edges set the die, and the
-cells grew only 9% from synthesis.
 
 6. Budgets
 ==========
@@ -165,17 +186,21 @@ cells grew only 9% from synthesis.
 6.1 Area
 --------
 
-The clock tree, timing repair and hold buffers add 15 to 20% to the
-synthesized cell area. The core is therefore sized from the synthesized
-standard-cell area times 1.2, plus the macro area, at 62%:
+The clock tree, timing repair and hold buffers add to the synthesized cell
+area. Run R08 measured the growth from the synthesized netlist, with every
+flop counted as its scan twin (1,607,449 um2), to the final layout (1,757,011
+um2) as 1.093. The floorplan generator sizes the core from that figure:
 
 .. code-block:: text
 
-   core area = (1.2 x synthesized cell area + 1.584 mm2) / 0.62
+   core area = (1.093 x synthesized cell area + 1.584 mm2) / 0.622
 
-With a die of 7 mm2 at most and the core ring inside it, about 2.2 mm2 of
-synthesized cells is the most that fits. Area, not cell count, is the binding
-size budget.
+The outline of 5.5 mm2 is the 62% die at 3:2 of run R08's final areas, which
+comes to 5.49 mm2. Sizing at 62.2% leaves room for the snap of the die to
+rows and sites and for small changes of the netlist, and keeps the final
+utilization within 61 to 63% for a growth of 1.06 to 1.12. The generator
+fails, rather than growing the die, when the macro arrangement does not fit
+or the die exceeds the outline.
 
 6.2 Latency
 -----------

@@ -19,10 +19,11 @@ from pathlib import Path
 # Targets
 # ============================================================================
 UTILIZATION = 0.62                 # (cells + macros) / core on the final layout
-GROWTH = 1.2                       # clock tree, repair and hold buffers
+SIZING_UTILIZATION = 0.622         # the die is sized for this, inside the outline
+GROWTH = 1.093                     # final cell area / synthesized area with scan twins, run R08
 ASPECT = 1.5                       # die width / height
 ASPECT_LIMITS = (1.49, 1.51)
-DIE_LIMIT_UM2 = 7.0e6
+DIE_LIMIT_UM2 = 5.5e6
 FIRST_DIE = (3150.0, 2100.0)       # before the first synthesis
 
 # ============================================================================
@@ -34,9 +35,11 @@ MARGIN_X = 21 * SITE_WIDTH         # die edge to core, room for pin escapes
 MARGIN_Y = 3 * ROW_HEIGHT
 HALO = 40.0                        # rows are cut this far around every macro
 CHANNEL = 40.0                     # least gap between macros that are not abutted
+PIN_CHANNEL = 80.0                 # where a pin edge runs along another macro's end
 ABUTMENT_GAP = 3.4                 # between abutted macros: PWell of 3.2 um between their nBuLay regions
 CLOCK_GAP = 80.0                   # between the third and fourth row buffer
 PROFILE_WINDOW = 100.0             # least east-edge window for the profile pins
+REGISTER_WINDOW = 150.0            # least west-edge window for the register pins
 PIN_INSET = 10.0                   # pins keep this far from a region's ends
 
 # ============================================================================
@@ -61,7 +64,7 @@ GROUPS = {
     "candidate_table": {
         "master": "RM_IHPSG13_2P_512x32_c2_bm_bist",
         "pattern": r"^u_cand\.g_bank\[(\d+)\]\.u_ram\.u_macro$",
-        "count": 3, "edge": "south", "facing": "north",
+        "count": 3, "edge": "south west", "facing": "east north",
     },
     "previous_profile": {
         "master": "RM_IHPSG13_2P_512x32_c2_bm_bist",
@@ -99,8 +102,8 @@ def parse_args():
     return parser.parse_args()
 
 
-# Groups whose members stand side by side in sets of three
-ABUTTED = {"row_buffer", "candidate_table"}
+# Members that stand side by side, 3.4 um apart, by group and slot index
+ABUTTED = {"row_buffer": [{0, 1, 2}, {3, 4, 5}], "candidate_table": [{1, 2}], "calibration": [{1, 2}]}
 
 
 class Infeasible(Exception):
@@ -167,12 +170,25 @@ def strap_offset(core, slots, macros):
                 # Turned a quarter, the LEF's y becomes x
                 low, high = (height - y1, height - y0) if orient in ("R90", "MYR90") else (y0, y1)
                 spans.append((net, x + low + STRAP_WIDTH / 2, x + high - STRAP_WIDTH / 2))
+    # The middle of the widest run of offsets that work, so that the short
+    # pins keep a margin on both sides
     step = 0.02
+    works = []
     for count in range(int(STRAP_PITCH / step)):
         offset = count * step
         first = {"VSS": core[0] + offset, "VDD": core[0] + offset + STRAP_WIDTH + STRAP_SPACING}
-        if all(math.floor((high - first[net]) / STRAP_PITCH) * STRAP_PITCH + first[net] >= low for net, low, high in spans):
-            return round(offset, 2)
+        works.append(all(math.floor((high - first[net]) / STRAP_PITCH) * STRAP_PITCH + first[net] >= low
+                         for net, low, high in spans))
+    runs, begin = [], None
+    for count, good in enumerate(works + [False]):
+        if good and begin is None:
+            begin = count
+        elif not good and begin is not None:
+            runs.append((count - begin, begin))
+            begin = None
+    if runs:
+        length, begin = max(runs)
+        return round((begin + (length - 1) / 2) * step, 2)
     fail("no strap offset reaches every supply pin of the turned macros")
 
 
@@ -227,66 +243,73 @@ def place_groups(core, macros):
     sizes = {name: macro[:2] for name, macro in macros.items()}
     facing = lambda group, side: orient_for(macros[GROUPS[group]["master"]], side)
 
-    # Row buffer: one row under the north edge, centred, gap after the third
-    width, height = sizes[GROUPS["row_buffer"]["master"]]
-    span = 6 * width + 4 * ABUTMENT_GAP + CLOCK_GAP
-    x = x_grid((left + right) / 2 - span / 2)
-    y = snap_down(top - height, ROW_HEIGHT, bottom)
-    row = []
-    for index in range(6):
-        if index == 3:
-            x = x_grid(x + CLOCK_GAP)
-        row.append((index, x, y, facing("row_buffer", "south"), width, height))
-        x = x_grid(x + width + ABUTMENT_GAP)
-    slots["row_buffer"] = row
-
-    # Candidate table: abutted along the south edge from the west corner
-    width, height = sizes[GROUPS["candidate_table"]["master"]]
-    x = left
-    bank = []
-    for index in range(3):
-        bank.append((index, x, bottom, facing("candidate_table", "north"), width, height))
-        x = x_grid(x + width + ABUTMENT_GAP)
-    slots["candidate_table"] = bank
-    candidate_top = bottom + height
-    candidate_right = x
-
-    # Previous profile: west edge above the candidate table, turned to face east
-    width, height = sizes[GROUPS["previous_profile"]["master"]]
-    previous_y = y_grid(candidate_top + CHANNEL)
-    slots["previous_profile"] = [(0, left, previous_y, facing("previous_profile", "east"), height, width)]
-    previous_top = previous_y + width
-
-    # Calibration: bank 0 at the south-east corner, banks 1 and 2 turned to
-    # face west and stacked above it, with the profile window between them
+    # Calibration: bank 0 in the south-east corner facing north, banks 1 and
+    # 2 turned to face west and stacked at the top of the east edge, with the
+    # profile window between bank 0 and bank 1
     width, height = sizes[GROUPS["calibration"]["master"]]
     south_x = snap_down(right - width, SITE_WIDTH, left)
     east_x = snap_down(right - height, SITE_WIDTH, left)
-    lower_y = y_grid(bottom + height + CHANNEL)
     upper_y = snap_down(top - width, ROW_HEIGHT, bottom)
-    window = (lower_y + width, upper_y)
+    lower_y = snap_down(upper_y - ABUTMENT_GAP - width, ROW_HEIGHT, bottom)
+    window = (bottom + height, lower_y)
     slots["calibration"] = [
         (0, south_x, bottom, facing("calibration", "north"), width, height),
         (1, east_x, lower_y, facing("calibration", "west"), height, width),
         (2, east_x, upper_y, facing("calibration", "west"), height, width),
     ]
 
+    # Row buffer: one row under the north edge, its clock gap as near the
+    # centre as the calibration column allows, gap after the third
+    width, height = sizes[GROUPS["row_buffer"]["master"]]
+    y = snap_down(top - height, ROW_HEIGHT, bottom)
+    span = 6 * width + 4 * ABUTMENT_GAP + CLOCK_GAP
+    x = x_grid((left + right) / 2 - span / 2)
+    row = []
+    for index in range(6):
+        if index == 3:
+            x = x_grid(x + CLOCK_GAP)
+        row.append((index, x, y, facing("row_buffer", "south"), width, height))
+        x = x_grid(x + width + ABUTMENT_GAP)
+    overlap = row[-1][1] + width - (east_x - PIN_CHANNEL)
+    shift = min(snap_up(max(overlap, 0.0), SITE_WIDTH), snap_down(row[0][1] - left, SITE_WIDTH))
+    row = [(index, round(x - shift, 3), *rest) for index, x, *rest in row]
+    slots["row_buffer"] = row
+
+    # Candidate table: bank 0 turned to face east in the south-west corner,
+    # banks 1 and 2 abutted along the south edge facing north
+    width, height = sizes[GROUPS["candidate_table"]["master"]]
+    bank = [(0, left, bottom, facing("candidate_table", "east"), height, width)]
+    x = x_grid(left + height + PIN_CHANNEL)
+    for index in (1, 2):
+        bank.append((index, x, bottom, facing("candidate_table", "north"), width, height))
+        x = x_grid(x + width + ABUTMENT_GAP)
+    slots["candidate_table"] = bank
+    candidate_right = bank[-1][1] + width
+
+    # Previous profile: turned to face east, above candidate bank 0
+    width, height = sizes[GROUPS["previous_profile"]["master"]]
+    previous_y = y_grid(bottom + width + CHANNEL)
+    slots["previous_profile"] = [(0, left, previous_y, facing("previous_profile", "east"), height, width)]
+    previous_top = previous_y + width
+
     # Feasibility
     if window[1] - window[0] < PROFILE_WINDOW:
         raise Infeasible(f"the east window for the profile pins is {window[1] - window[0]:.1f} um")
     if south_x - candidate_right < CHANNEL + 2 * PIN_INSET:
         raise Infeasible(f"the south gap for the test pins is {south_x - candidate_right:.1f} um")
-    boxes = [(name, index // 3 if name in ABUTTED else index, x, y, x + w, y + h)
-             for name, group in slots.items() for index, x, y, _, w, h in group]
-    for first, (name_a, set_a, *box_a) in enumerate(boxes):
-        for name_b, set_b, *box_b in boxes[first + 1:]:
-            if (name_a, set_a) == (name_b, set_b):
-                continue
+    register_top = y - HALO
+    if register_top - previous_top - HALO < REGISTER_WINDOW:
+        raise Infeasible(f"the west window for the register pins is {register_top - previous_top - HALO:.1f} um")
+    boxes = [(name, index, x, y, x + w, y + h) for name, group in slots.items() for index, x, y, _, w, h in group]
+    for first, (name_a, index_a, *box_a) in enumerate(boxes):
+        for name_b, index_b, *box_b in boxes[first + 1:]:
+            abutted = name_a == name_b and any({index_a, index_b} <= members for members in ABUTTED.get(name_a, []))
+            least = ABUTMENT_GAP if abutted else CHANNEL
             gap = max(box_b[0] - box_a[2], box_a[0] - box_b[2], box_b[1] - box_a[3], box_a[1] - box_b[3])
-            if gap < CHANNEL - 0.01:
-                raise Infeasible(f"{name_a} and {name_b} are {gap:.1f} um apart")
+            if gap < least - 0.01:
+                raise Infeasible(f"{name_a} {index_a} and {name_b} {index_b} are {gap:.1f} um apart")
     return slots, {"window": window, "candidate_right": candidate_right, "south_x": south_x,
-                   "previous_top": previous_top, "row_bottom": y}
+                   "previous_top": previous_top, "register_top": register_top, "row_bottom": y}
 
 
 def pin_regions(core, die, slots, marks):
@@ -297,7 +320,7 @@ def pin_regions(core, die, slots, marks):
     regions = {
         "pixel": ("top", gap_left + PIN_INSET, gap_right - PIN_INSET),
         "profile": ("right", marks["window"][0] + PIN_INSET, marks["window"][1] - PIN_INSET),
-        "register": ("left", marks["previous_top"] + HALO, min(marks["previous_top"] + HALO + 400.0, top - PIN_INSET)),
+        "register": ("left", marks["previous_top"] + HALO, min(marks["previous_top"] + HALO + 400.0, marks["register_top"] - PIN_INSET)),
         "test": ("bottom", marks["candidate_right"] + PIN_INSET, marks["south_x"] - PIN_INSET),
     }
     clock = (round((gap_left + gap_right) / 2, 3), height)
@@ -320,29 +343,22 @@ def main():
         cell_area, netlist_macros, counts = netlist_area(args.netlist, areas, tech["scan_twins"], sizes)
         if abs(netlist_macros - macro_area) > 1.0:
             fail(f"the netlist holds {netlist_macros:.0f} um2 of macros, the plan {macro_area:.0f}")
-        core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
+        core_area = (cell_area * GROWTH + macro_area) / SIZING_UTILIZATION
         die = die_from_area(core_area)
     else:
         cell_area, counts = None, {}
         die = FIRST_DIE
-    # The die grows in steps of 1% of core area until the macro plan fits
-    fitted = None
-    for _ in range(100):
-        core = (MARGIN_X, MARGIN_Y, round(die[0] - MARGIN_X, 3),
-                round(snap_down(die[1] - MARGIN_Y, ROW_HEIGHT, MARGIN_Y), 3))
-        try:
-            slots, marks = place_groups(core, macros)
-            break
-        except Infeasible as error:
-            if not args.netlist:
-                fail(str(error))
-            fitted = str(error)
-            core_area *= 1.01
-            die = die_from_area(core_area)
-    else:
-        fail(f"no die up to twice the area holds the macro plan: {fitted}")
+
+    # The die is never grown to fit the macros: a plan that does not fit
+    # the sized die, or a die over the outline, fails.
+    core = (MARGIN_X, MARGIN_Y, round(die[0] - MARGIN_X, 3),
+            round(snap_down(die[1] - MARGIN_Y, ROW_HEIGHT, MARGIN_Y), 3))
+    try:
+        slots, marks = place_groups(core, macros)
+    except Infeasible as error:
+        fail(f"the macro plan does not fit the die of {die[0]:.2f} x {die[1]:.2f} um: {error}")
     if die[0] * die[1] > DIE_LIMIT_UM2:
-        fail(f"die of {die[0] * die[1] / 1e6:.3f} mm2 is over {DIE_LIMIT_UM2 / 1e6} mm2")
+        fail(f"die of {die[0] * die[1] / 1e6:.4f} mm2 is over {DIE_LIMIT_UM2 / 1e6} mm2")
     if not ASPECT_LIMITS[0] <= die[0] / die[1] <= ASPECT_LIMITS[1]:
         fail(f"die aspect {die[0] / die[1]:.4f} is outside {ASPECT_LIMITS}")
     core_size = (core[2] - core[0]) * (core[3] - core[1])
@@ -382,9 +398,10 @@ def main():
     record = {
         "die": [0.0, 0.0, die[0], die[1]],
         "core": list(core),
-        "utilization": UTILIZATION, "growth": GROWTH, "halo": HALO, "channel": CHANNEL,
+        "utilization": UTILIZATION, "sizing_utilization": SIZING_UTILIZATION, "growth": GROWTH,
+        "halo": HALO, "channel": CHANNEL,
         "synth_cell_area_um2": cell_area, "macro_area_um2": macro_area,
-        "planned_utilization": planned, "grown_for": fitted,
+        "planned_utilization": planned,
         "synth_cell_count": sum(count for master, count in counts.items() if master not in sizes),
         "groups": {name: {"master": group["master"], "pattern": group["pattern"], "count": group["count"],
                           "facing": group["facing"],
@@ -397,8 +414,6 @@ def main():
     }
     (args.out / "floorplan.json").write_text(json.dumps(record, indent=2) + "\n")
     area = f", cells {cell_area:.0f} um2, utilization {planned:.3f} after growth" if cell_area else ""
-    if fitted:
-        area += f"; grown from the sized die, where {fitted}"
     print(f"floorplan: die {die[0]:.2f} x {die[1]:.2f} um{area}, macros {macro_area:.0f} um2")
 
 

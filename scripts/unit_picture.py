@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# unit_picture.py    Placement picture with registers coloured by unit
+# ----------------------------------------------------------------------------
+"""Draws a placed DEF as a PNG: SRAMs as outlines, registers as dots in the
+colour of their unit, other cells grey. Flat synthesis keeps the unit's name
+on registers only, so they stand for their unit."""
+
+import argparse
+import re
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+# ============================================================================
+# Colours
+# ============================================================================
+UNITS = [
+    ("u_pixin",    (230, 25, 75)),
+    ("u_linebuf",  (245, 130, 48)),
+    ("u_conv",     (255, 200, 25)),
+    ("g_lane[0]",  (60, 180, 75)),
+    ("g_lane[1]",  (70, 240, 240)),
+    ("u_cand",     (0, 130, 200)),
+    ("u_rank",     (145, 30, 180)),
+    ("u_calib",    (240, 50, 230)),
+    ("u_axis_out", (128, 0, 0)),
+    ("u_regs",     (170, 110, 40)),
+    ("u_regport",  (0, 0, 128)),
+]
+OTHER = (200, 200, 200)
+MACRO = (0, 0, 0)
+BACKGROUND = (255, 255, 255)
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, type=Path)
+    parser.add_argument("--lef", action="append", default=[], type=Path, help="macro LEFs for their sizes")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--width", type=int, default=1000)
+    return parser.parse_args()
+
+
+def write_png(path, pixels, width, height):
+    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+    chunk = lambda kind, data: (struct.pack(">I", len(data)) + kind + data
+                                + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    args = parse_args()
+    text = args.def_path.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    sizes = {}
+    for lef in args.lef:
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.S):
+            sizes[name] = (float(width) * units, float(height) * units)
+
+    scale = args.width / (x1 - x0)
+    width, height = args.width, int((y1 - y0) * scale) + 1
+    pixels = [[BACKGROUND] * width for _ in range(height)]
+
+    def dot(x, y, colour, size=1):
+        column, row = int((x - x0) * scale), height - 1 - int((y - y0) * scale)
+        for dy in range(size):
+            for dx in range(size):
+                if 0 <= row - dy < height and 0 <= column + dx < width:
+                    pixels[row - dy][column + dx] = colour
+
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
+    counts = {name: 0 for name, _ in UNITS}
+    macros = []
+    cells = 0
+    for name, master, x, y, orient in pattern.findall(section):
+        x, y = int(x), int(y)
+        if master in sizes:
+            macros.append((master, x, y, orient))
+            continue
+        if "fill" in master or "tap" in master:
+            continue
+        cells += 1
+        name = name.replace("\\", "")
+        colour = OTHER
+        for unit, unit_colour in UNITS:
+            if name.startswith(unit) or f".{unit}" in name[:40]:
+                colour = unit_colour
+                counts[unit] += 1
+                break
+        dot(x, y, colour, 2 if colour != OTHER else 1)
+    if not cells or not macros:
+        sys.exit(f"unit_picture: {args.def_path} has {cells} cells and {len(macros)} macros")
+
+    for master, x, y, orient in macros:
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        steps = int(max(w, h) * scale) * 2 + 2
+        for step in range(steps + 1):
+            for px, py in ((x + w * step / steps, y), (x + w * step / steps, y + h),
+                           (x, y + h * step / steps), (x + w, y + h * step / steps)):
+                dot(px, py, MACRO, 2)
+
+    write_png(args.out, pixels, width, height)
+    legend = ", ".join(f"{unit} {count}" for unit, count in counts.items())
+    print(f"unit_picture: {args.out} ({width} x {height}), {cells} cells, {len(macros)} macros; registers by unit: {legend}")
+
+
+if __name__ == "__main__":
+    main()
