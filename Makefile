@@ -274,6 +274,9 @@ check-pending: $(FINAL)/stage.ok
 
 SIGNOFF_CONFIG ?= signoff/lle.toml
 
+# Hand-off views of the final layout and their checks
+include flow/views.mk
+
 early: $(BUILD)/place/stage.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lle.def
 
@@ -286,7 +289,7 @@ draft: $(BUILD)/lle.toml.draft
 
 # Own checks of the final layout, then the whole sign-off; every check runs,
 # and the target fails if any one failed
-OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence
+OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views
 
 signoff: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

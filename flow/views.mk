@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# views.mk    Hand-off views of the final layout, their checks, flow set-up
+# ----------------------------------------------------------------------------
+include $(ROOT)/tools/views.mk
+
+FINAL        ?= $(BUILD)/final
+VIEWS         = $(BUILD)/views
+VIEWS_LOGS    = $(VIEWS)/logs
+VIEWS_CHECKS  = $(BUILD)/checks/views
+VIEWS_MODES   = func shift
+VIEWS_CORNERS = slow typ fast
+
+.PHONY: views check-views flow-setup
+
+# ============================================================================
+# Corners
+# ============================================================================
+VIEWS_LIBS_slow = $(TECH_SLOW_LIB_FILES)
+VIEWS_LIBS_typ  = $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$(TECH_SLOW_LIB_FILES))
+VIEWS_LIBS_fast = $(TECH_FAST_LIB_FILES)
+
+# Sign-off extracts with the kit's nominal rules and spreads the capacitance
+# by that of the kit's other rule sets, 12% up for max RC at the slow corner
+# and 12% down for min RC at the fast corner; resistance stays nominal.
+VIEWS_RCX_RULES       = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+VIEWS_CAPACITANCE_slow = 1.12
+VIEWS_CAPACITANCE_fast = 0.88
+
+VIEW_FILES = $(VIEWS)/lle.gds $(VIEWS)/lle.v $(VIEWS)/lle.lef \
+             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lle_$(corner).spef) \
+             $(foreach mode,$(VIEWS_MODES),$(VIEWS)/lle_$(mode).sdc) \
+             $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lle_$(mode)_$(corner).lib))
+
+views: $(VIEW_FILES)
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES))
+
+# ============================================================================
+# Layout, netlist and abstract
+# ============================================================================
+$(VIEWS)/lle.gds: $(FINAL)/stage.ok
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/lle.gds $@
+
+$(VIEWS)/lle.v: $(FINAL)/stage.ok
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/lle.v $@
+
+$(VIEWS)/lle.lef: $(FINAL)/stage.ok flow/views_lef.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	$(call run_views_lef)
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# OpenRCX in openroad from the final DEF, as sign-off extracts
+$(VIEWS)/lle_typ.spef: $(FINAL)/stage.ok flow/views_extract.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_MACRO_LEFS="$(TECH_MACRO_LEFS)" LLE_VIEWS_DEF=$(FINAL)/lle.def \
+	LLE_VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) LLE_VIEWS_SPEF=$@.part \
+	openroad -threads $(NUM_CORES) -exit flow/views_extract.tcl > $(VIEWS_LOGS)/extract.log 2>&1 \
+	|| { tail -20 $(VIEWS_LOGS)/extract.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $@.part && grep -q '^\*D_NET' $@.part
+	mv $@.part $@
+
+$(VIEWS)/lle_slow.spef $(VIEWS)/lle_fast.spef: $(VIEWS)/lle_%.spef: $(VIEWS)/lle_typ.spef
+	sed '1,/^\*NAME_MAP/s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAPACITANCE_$*) PF/' $< > $@.part
+	grep -q '^\*C_UNIT $(VIEWS_CAPACITANCE_$*) PF$$' $@.part
+	mv $@.part $@
+
+# ============================================================================
+# Timing models and constraints
+# ============================================================================
+VIEWS_SDC_INPUTS = constraints/lle_common.sdc constraints/lle_views_common.sdc
+
+$(VIEWS)/lle_func_%.lib: $(VIEWS)/lle_%.spef $(FINAL)/stage.ok flow/views_model.tcl constraints/lle_views_func.sdc $(VIEWS_SDC_INPUTS)
+	$(call run_views_model,func,$*)
+
+$(VIEWS)/lle_shift_%.lib: $(VIEWS)/lle_%.spef $(FINAL)/stage.ok flow/views_model.tcl constraints/lle_views_shift.sdc $(VIEWS_SDC_INPUTS)
+	$(call run_views_model,shift,$*)
+
+$(VIEWS)/lle_func.sdc $(VIEWS)/lle_shift.sdc: $(VIEWS)/lle_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lle_$(corner).spef) \
+        $(FINAL)/stage.ok flow/views_sdc.tcl constraints/lle_views_%.sdc $(VIEWS_SDC_INPUTS)
+	$(call run_views_sdc,$*)
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Flat timing of the final layout at the slow corner, port paths as a timing
+# model states them
+$(VIEWS_CHECKS)/flat_%_slow.txt: $(VIEWS)/lle_%.sdc $(VIEWS)/lle_slow.spef scripts/check_views_timing.tcl
+	@mkdir -p $(VIEWS_CHECKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_MACRO_LEFS="$(TECH_MACRO_LEFS)" LLE_CHECK_LIBS="$(VIEWS_LIBS_slow)" \
+	LLE_CHECK_DEF=$(FINAL)/lle.def LLE_CHECK_SPEF=$(VIEWS)/lle_slow.spef LLE_CHECK_SDC=$(VIEWS)/lle_$*.sdc \
+	LLE_CHECK_OUT=$@.part openroad -threads $(NUM_CORES) -exit scripts/check_views_timing.tcl \
+	> $(VIEWS_CHECKS)/flat_$*_slow.log 2>&1 || { tail -20 $(VIEWS_CHECKS)/flat_$*_slow.log; exit 1; }
+	mv $@.part $@
+
+# LEF against DEF, an arc or a constant for every port, and the slow models
+# within 20 ps of flat timing; every check runs, and any failure fails
+check-views: views $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECKS)/flat_$(mode)_slow.txt)
+	@mkdir -p $(VIEWS_CHECKS)
+	@failed=""; \
+	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS)/lle.lef --def $(FINAL)/lle.def \
+	    > $(VIEWS_CHECKS)/lef.txt || failed="$$failed lef"; \
+	cat $(VIEWS_CHECKS)/lef.txt; \
+	for mode in $(VIEWS_MODES); do \
+	    $(PYTHON) scripts/check_views.py arcs --lib $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/lle_$${mode}_$(corner).lib) \
+	        --sdc $(VIEWS)/lle_$$mode.sdc --def $(FINAL)/lle.def > $(VIEWS_CHECKS)/arcs_$$mode.txt || failed="$$failed arcs_$$mode"; \
+	    cat $(VIEWS_CHECKS)/arcs_$$mode.txt; \
+	    $(PYTHON) scripts/check_views.py timing --lib $(VIEWS)/lle_$${mode}_slow.lib --flat $(VIEWS_CHECKS)/flat_$${mode}_slow.txt \
+	        --sdc $(VIEWS)/lle_$$mode.sdc > $(VIEWS_CHECKS)/timing_$$mode.txt || failed="$$failed timing_$$mode"; \
+	    cat $(VIEWS_CHECKS)/timing_$$mode.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Flow set-up for later blocks
+# ============================================================================
+SETUP             = $(BUILD)/setup
+SETUP_RC_TABLE    ?= $(ROOT)/flow/rc_table.json
+SETUP_MARGINS     ?= $(ROOT)/flow/stage_margins.json
+SETUP_CORRELATION ?= $(wildcard $(ROOT)/runs/*correlation*.rst)
+SETUP_CELL_LISTS  = dont_use delay_cells weak_cells scan_flops clock_buffers clock_inverter clock_gate
+
+flow-setup: $(BUILD)/tech/tech.mk
+	@test -f "$(SETUP_RC_TABLE)" || { echo "missing RC tables: $(SETUP_RC_TABLE)"; exit 1; }
+	@test -f "$(SETUP_MARGINS)" || { echo "missing stage margins: $(SETUP_MARGINS)"; exit 1; }
+	@test -n "$(SETUP_CORRELATION)" || { echo "missing correlation record: $(ROOT)/runs/*correlation*.rst"; exit 1; }
+	$(PYTHON) -m json.tool $(SETUP_RC_TABLE) > /dev/null
+	$(PYTHON) -m json.tool $(SETUP_MARGINS) > /dev/null
+	rm -rf $(SETUP)
+	mkdir -p $(SETUP)
+	$(PYTHON) -c 'import json, sys; tech = json.load(open(sys.argv[1])); \
+	    json.dump({key: tech[key] for key in sys.argv[3:]}, open(sys.argv[2], "w"), indent=2)' \
+	    $(BUILD)/tech/tech.json $(SETUP)/cells.json $(SETUP_CELL_LISTS)
+	cp $(SETUP_RC_TABLE) $(SETUP)/rc_table.json
+	cp $(SETUP_MARGINS) $(SETUP)/stage_margins.json
+	cp $(SETUP_CORRELATION) $(SETUP)/
+	@ls -l $(SETUP)
