@@ -16,7 +16,7 @@ from pathlib import Path
 
 # Utilization band around the 62% target by stage. Before the clock tree,
 # hold repair and final sizing the cells have not grown to their last area;
-# the final layout is held to 62% within 3 points.
+# the routed and final layouts are held to 62% within one point.
 UTILIZATION_BANDS = {"place": (-0.08, 0.03), "cts": (-0.06, 0.03), "route": (-0.01, 0.01), "final": (-0.01, 0.01)}
 CORE_CHAINS = 15
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
