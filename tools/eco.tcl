@@ -19,7 +19,7 @@ read_db $::env(LLE_ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LLE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LLE_TECH_DIR)/rc.tcl
 set_dont_use $::env(TECH_DONT_USE)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
