@@ -277,6 +277,9 @@ SIGNOFF_CONFIG ?= signoff/lle.toml
 # Hand-off views of the final layout and their checks
 include flow/views.mk
 
+# Wire RC fitted to extraction, and the stage margins
+include flow/correlation.mk
+
 early: $(BUILD)/place/stage.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lle.def
 
@@ -289,7 +292,8 @@ draft: $(BUILD)/lle.toml.draft
 
 # Own checks of the final layout, then the whole sign-off; every check runs,
 # and the target fails if any one failed
-OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views
+OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views \
+             correlation check-stage-margins
 
 signoff: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

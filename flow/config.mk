@@ -45,6 +45,12 @@ export FASTROUTE_TCL       = $(LLE_ROOT)/flow/fastroute.tcl
 export IO_PLACER_H         = Metal3
 export IO_PLACER_V         = Metal2
 
+# Wire parasitics fitted to extraction of the last routed layout. The
+# flow's scripts read LAYER_PARASITICS_FILE; SET_RC_TCL names the same file
+# for readers of the documented variable.
+export LAYER_PARASITICS_FILE = $(TECH_RC_TCL)
+export SET_RC_TCL            = $(TECH_RC_TCL)
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -27,7 +27,7 @@ if {$stage ni {floorplan place}} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(LLE_FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LLE_TECH_DIR)/rc.tcl
 write_def $out/lle.def
 file copy -force $odb $out/lle.odb
 

@@ -20,6 +20,7 @@ PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2"))
 SRAM = Path(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"))
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
+RC_TABLE = Path(__file__).resolve().with_name("rc_table.json")
 
 # ============================================================================
 # Choices
@@ -81,10 +82,34 @@ def liberty_cells(path):
     return cells
 
 
+def rc_lines(table):
+    """set_layer_rc and set_wire_rc lines of the fitted table.
+
+    Layers that carried no routed wire in the fitted layout keep the
+    platform's values."""
+    lines = []
+    for layer, values in table["layers"].items():
+        lines.append(f"set_layer_rc -layer {layer:9s} -resistance {values['resistance']:.5e} -capacitance {values['capacitance']:.5e}")
+    for cut, values in table["vias"].items():
+        lines.append(f"set_layer_rc -via   {cut:9s} -resistance {values['resistance']:.5e}")
+    for line in (PLATFORM / "setRC.tcl").read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["set_layer_rc"] and words[2] not in table["layers"] and words[2] not in table["vias"]:
+            lines.append(" ".join(words))
+    for use in ("signal", "clock"):
+        values = table[use]
+        lines.append(f"set_wire_rc -{use:6s} -resistance {values['resistance']:.5e} -capacitance {values['capacitance']:.5e}")
+    return lines
+
+
 def main():
     args = parse_args()
     if not args.macro:
         sys.exit("techsetup: name the design's macros with --macro")
+    try:
+        table = json.loads(RC_TABLE.read_text())
+    except (OSError, ValueError) as error:
+        sys.exit(f"techsetup: cannot read {RC_TABLE}: {error}")
 
     # Cells and their drive
     slow = PLATFORM / "lib" / f"sg13g2_stdcell_{CORNERS['slow']}.lib"
@@ -152,6 +177,7 @@ def main():
         f"TECH_CLOCK_BUFFERS  = {' '.join(CLOCK_BUFFERS)}",
         f"TECH_CLOCK_INVERTER = {CLOCK_INVERTER}",
         f"TECH_CLOCK_GATE     = {CLOCK_GATE}",
+        f"TECH_RC_TCL         = {args.out / 'rc.tcl'}",
     ]
     (args.out / "tech.mk").write_text("\n".join(lines) + "\n")
 
@@ -164,6 +190,8 @@ def main():
         f"set tech_clock_gate     {CLOCK_GATE}",
     ]
     (args.out / "tech.tcl").write_text("\n".join(lines) + "\n")
+
+    (args.out / "rc.tcl").write_text("\n".join(rc_lines(table)) + "\n")
     print(f"techsetup: {len(dont_use)} cells kept out, weak drives {' '.join(weak_cells)}")
 
 

@@ -28,7 +28,7 @@ read_db $::env(LLE_CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(LLE_CHECK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LLE_TECH_DIR)/rc.tcl
 
 # A database before routing is judged on placement estimates
 if {[info exists ::env(LLE_CHECK_PLACED)] && $::env(LLE_CHECK_PLACED)} {
