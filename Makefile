@@ -17,7 +17,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization \
+.PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization check-sram-inputs reset-paths \
         check-clock check-feeds scan-sim reset-sim equivalence check-pending hold-buffers early draft signoff ci clean FORCE
 
 all: place check-floorplan
@@ -265,6 +265,28 @@ reset-sim: $(FINAL)/stage.ok
 equivalence: $(FINAL)/stage.ok
 	$(call run_equivalence,$(FINAL)/lle.v)
 
+# No register with an asynchronous clear drives an SRAM input, and the core
+# reset's paths into the memory enables are timed and met at both corners
+check-sram-inputs: $(FINAL)/stage.ok
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_sram_inputs.py $(FINAL)/lle.v > $(CHECKS)/sram_inputs.txt || { cat $(CHECKS)/sram_inputs.txt; exit 1; }
+	@tail -6 $(CHECKS)/sram_inputs.txt
+
+# reset_paths CORNER: one corner a session, from the views' extraction
+define reset_paths
+	LLE_CHECK_CORNER=$(1) LLE_CHECK_OUT=$(CHECKS)/reset_paths_$(1).txt LLE_CHECK_DEF=$(FINAL)/lle.def \
+	LLE_CHECK_SPEF=$(VIEWS)/lle_$(1).spef LLE_CHECK_LIBS="$(VIEWS_LIBS_$(1))" \
+	LLE_CHECK_SDC=$(ROOT)/constraints/lle_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) TECH_MACRO_LEFS="$(TECH_MACRO_LEFS)" \
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit scripts/reset_paths.tcl > $(CHECKS)/reset_paths_$(1).log 2>&1 \
+	|| { tail -5 $(CHECKS)/reset_paths_$(1).log; exit 1; }
+	head -7 $(CHECKS)/reset_paths_$(1).txt
+endef
+
+reset-paths: $(VIEWS)/lle_slow.spef $(VIEWS)/lle_fast.spef
+	@mkdir -p $(CHECKS)
+	$(call reset_paths,slow)
+	$(call reset_paths,fast)
+
 # Negative slack and limit violations of the final stage against the open items
 hold-buffers: $(FINAL)/stage.ok
 	$(PYTHON) scripts/hold_buffers.py $(FINAL)/lle.v
@@ -293,7 +315,7 @@ draft: $(BUILD)/lle.toml.draft
 # Own checks of the final layout, then the whole sign-off; every check runs,
 # and the target fails if any one failed
 OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views \
-             correlation check-stage-margins
+             check-sram-inputs reset-paths correlation check-stage-margins
 
 signoff: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -131,10 +131,11 @@ if {$lle_mode eq "shift"} {
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
-# rst_n and reg_rst_n are asserted without a clock and released through
-# lle_rst_sync; bound their wires to one core period and drop the hold check.
+# rst_n is sampled by lle_rst_sync on both edges, and reg_rst_n is asserted
+# without a clock and released through it. Neither has a clock of its own,
+# so bound their wires to one core period and drop the hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# Reset assertion has no clock to hold against; the bound above stays.
+# The pins change without a clock to hold against; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ============================================================================

@@ -180,12 +180,39 @@ j   Bits [31:16]       Bits [15:0]
 6-7 reserved           reserved
 === ================== ==================
 
-The coefficients are held in three single-port SRAMs, which are not cleared
-by a reset. The calibration pass reads them during the ranking. A register
-access to the window waits, without being acknowledged, until the pass has
-finished with the memories, and then completes. The ranking is never delayed
-by a register access. A write therefore always falls between two calibration
-passes and applies to every column of the next profile. Reserved words read 0 and ignore writes.
+The coefficients are held in three single-port SRAMs, which a core reset does
+not clear (section 6.1). Reserved words read 0 and ignore writes.
+
+The calibration pass reads the coefficients of one pair for each beat during
+the ranking. A register access to the window takes the SRAM port in any
+``clk`` cycle in which the calibration unit takes no beat, also between two
+beats of a profile. The ranking is never delayed by a register access, and
+the access waits only while beats are taken in consecutive cycles. That wait
+is at most 520 ``clk`` cycles, whatever ``prof_tready`` does: the ranking
+holds at most 8 beats of a profile in its buffer when the next profile's
+pass begins, and a pass has 512 beats.
+
+A write reaches every beat that has not yet read its coefficients. When
+``reg_ack`` rises, at most 7 untransferred beats have already read theirs:
+5 in the calibration unit's pipeline and output buffer, and 2 in the output
+unit (``prof_tdata`` and its skid register). Let p be the first beat of the
+current profile that has not been transferred when ``reg_ack`` rises. A
+write to the words of pair q then applies as the table below states.
+
+============ ==============================================================
+Pair q       The write applies
+============ ==============================================================
+q >= p + 7   To the current profile
+q < p        From the next profile on, if beat q of the current profile was
+             transferred before ``reg_req`` rose and q >= p - 505
+Otherwise    To the current profile or from the next one on
+============ ==============================================================
+
+Beats transferred before ``reg_req`` rose always carry the old words. The
+condition q >= p - 505 matters only near the end of a profile, when beat q of
+the next profile may already be among the 7 beats. With ``prof_tready`` low
+from before ``reg_req`` rises until ``reg_ack`` rises, only the pairs from p
+to p + 6 are in doubt.
 
 5. Register handshake
 =====================
@@ -207,8 +234,13 @@ synchronizer (two or three ``clk`` cycles), and is performed in the next
 ``clk`` cycle. The completion returns through a two-flop synchronizer in the
 ``reg_clk`` domain, and ``reg_ack`` rises two or three ``reg_clk`` cycles
 after the core completes. A register access outside the calibration window
-takes 4 to 5 ``reg_clk`` cycles from S to ``reg_ack``. ``reg_ack`` falls 3 to
-4 ``reg_clk`` cycles after the edge that first samples ``reg_req`` low.
+takes 4 to 5 ``reg_clk`` cycles from S to ``reg_ack``. An access to the
+calibration window adds 4 ``clk`` cycles in the core and the wait for the
+SRAM port, at most 520 ``clk`` cycles (section 4.4). At the nominal clocks,
+and with no reset during the access, every register access therefore raises
+``reg_ack`` within 5 + ceil((4 + 520) x 8.0 / 40.0) = 110 ``reg_clk`` cycles
+after S, whatever ``prof_tready`` does. ``reg_ack`` falls 3 to 4 ``reg_clk``
+cycles after the edge that first samples ``reg_req`` low.
 
 The address, data and write enable held for the core, and the read data held
 for ``reg_rdata``, have no reset, and each side keeps them unchanged until the
@@ -218,17 +250,30 @@ therefore never changes an access that the other side is performing.
 6. Resets
 =========
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own clock. In ``test_mode`` the synchronizer is bypassed
-and the port drives the reset directly. Each reset must be held low for at
-least 4 cycles of its own clock, with that clock running.
+The core reset ``rst_n`` is sampled by a two-flop synchronizer of ``clk``, so
+the core enters and leaves reset on ``clk`` edges. The register-port reset
+``reg_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer of ``reg_clk``. In ``test_mode`` both synchronizers are bypassed
+and the ports drive the resets directly.
+
+In functional mode the core enters reset on the second or third rising
+``clk`` edge after ``rst_n`` falls, and leaves it on the second or third
+rising edge after ``rst_n`` rises. Until it enters reset the block works
+normally. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must be held
+low for at least 4 ``clk`` cycles: the core may enter reset as late as the
+third rising edge, and it clears the SRAM enables on the fourth. The other
+control registers of the core are cleared as it enters reset, and the sweeps
+of section 6.1 run after it leaves.
+
+``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles, with
+``reg_clk`` running.
 
 6.1 Core reset
 --------------
 
-While ``rst_n`` is low (and for 2 ``clk`` cycles after it rises), the pixel
-input accepts no pair, ``prof_tvalid`` is low, and no register access is
-performed or acknowledged. A register request that is pending in the
+While the core is in reset, the pixel input accepts no pair, ``prof_tvalid``
+is low, and no register access is performed. An access that the core
+completed before it entered reset is acknowledged as usual. A register request that is pending in the
 ``reg_clk`` domain waits and is performed after the core reset ends, on the
 reset values of the registers. The core starts its first access 20 cycles
 after the reset ends, so that read data held for the register port never
@@ -237,11 +282,32 @@ if ``reg_req`` is still high when the core reset ends, even after ``reg_ack``,
 the access is performed again on the reset values.
 
 After the core reset ends, the configuration, status and counters hold their
-reset values, and a sweep of 512 cycles clears the candidate table and the
-valid bits of the previous profile. The pixel input waits for ``pix_sof``
-without flagging an error. A frame may start in the first cycle after the
-reset ends, because its first candidate update comes at least 3,072 cycles
-later, after the sweep. The calibration coefficients are kept.
+reset values. The pixel input waits for ``pix_sof`` without flagging an
+error. A frame may start in the first cycle after the reset ends, because its
+first candidate update comes at least 3,072 cycles later, after the sweep.
+
+The registers on the SRAM inputs change only on ``clk`` edges, so an access
+that a memory has begun is never cut. The contents of the memories after a
+core reset are listed below.
+
+======================= ======================================================
+Memory                  Contents after a core reset
+======================= ======================================================
+Row buffers (6)         Undefined. A frame starts at ``pix_sof`` and writes
+                        each row before any row is read.
+Candidate table (3)     Cleared by a sweep of 512 cycles after the reset.
+Previous profile (1)    Valid bits cleared by the same sweep, so the first
+                        profile is ranked without a previous profile.
+Calibration (3)         Kept, every word.
+======================= ======================================================
+
+A window write that the core had started when it entered reset is either
+written whole or not at all. Unless the register port had already
+acknowledged it, the port still holds the request, and the core performs the
+write again after the reset. The word then holds the written value, and
+``reg_ack`` rises once for the write. If ``reg_rst_n`` is also asserted, the
+register port drops the request (section 6.2), and the word holds either its
+old value or the written one.
 
 6.2 Register-port reset
 -----------------------

@@ -70,6 +70,14 @@ Name        Kind        Period  Use
                                 clocks at 40.0 ns
 =========== =========== ======= =============================================
 
+The core reset ``rst_n`` is asserted and released on ``clk`` edges, so that
+no SRAM input changes inside a memory's hold window and every access that a
+memory has begun is completed whole. A core reset leaves the row buffers
+undefined, clears the candidate table and the previous profile with a sweep
+of 512 cycles, and keeps every calibration coefficient. The register-port
+reset ``reg_rst_n`` is asserted asynchronously. The interface document gives
+the timing of both resets in its section 6.
+
 4. Fixed-point formats
 ======================
 

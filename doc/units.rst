@@ -48,7 +48,9 @@ Wrapper                Contents
 ``lle_sram_1p_512x64`` RM_IHPSG13_1P_512x64_c2_bm_bist, instance u_macro
 ``lle_clkgate``        sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK)
 ``lle_sync``           Two-flop synchronizer of one bit
-``lle_rst_sync``       Reset synchronizer with test-mode bypass
+``lle_rst_sync``       Reset synchronizer with test-mode bypass. With
+                       ``SYNC_ASSERT`` (core reset) it also asserts the reset
+                       on clock edges
 ====================== =======================================================
 
 The SRAM instances are u_linebuf.g_row[0..5].u_ram.u_macro,
@@ -65,6 +67,11 @@ u_calib.g_bank[0..2].u_ram.u_macro.
   ``rank_data`` arrives two cycles after ``rank_read``. Both inputs of the
   select are registers, and the path has more than 0.6 ns of setup slack at
   placement.
+* No register that reaches an SRAM input through logic alone has an
+  asynchronous clear or set, so that every change of an SRAM input is a
+  timed path from a clock edge. The memory enables have a synchronous clear
+  on the core reset, and the other SRAM inputs have no reset.
+  ``scripts/check_sram_inputs.py`` checks this rule on a netlist.
 * The SRAM wrappers tie the BIST pins inactive and ``A_DLY`` and ``B_DLY`` to
   1, and force the memory enables off while ``scan_en`` is high. Their ports
   are active high: ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``
@@ -74,8 +81,9 @@ u_calib.g_bank[0..2].u_ram.u_macro.
   the unit's own work in flight (input valid, pipeline valid bits or busy
   flag), never from the timing of the pixel input. ``SCE`` is ``scan_en``.
 * Flip-flops on control state have an asynchronous reset from the core reset
-  synchronizer. Datapath registers need no reset unless a valid bit or a
-  visible output depends on them.
+  synchronizer, which asserts and releases it on ``clk`` edges. The SRAM
+  inputs are the exception above. Datapath registers need no reset unless a
+  valid bit or a visible output depends on them.
 * Pipelines after the line buffer advance in every cycle in which their clock
   is enabled, and carry a valid bit and a tag with each stage.
 
@@ -185,7 +193,9 @@ The calibration window is reached through ``lle_calib``:
 ============== ===== === ======================================================
 Signal         Width Dir Meaning
 ============== ===== === ======================================================
-cal_req        1     in  Access request, held until cal_ack
+cal_req        1     in  Access request, held until cal_ack. It takes the
+                         SRAM port in the first cycle in which no beat is
+                         taken
 cal_we         1     in  Write
 cal_addr       12    in  {q[8:0], j[2:0]}
 cal_wdata      32    in  Write data

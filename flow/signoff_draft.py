@@ -77,8 +77,14 @@ reason = "read data held while the completion is high, captured once it is synch
 
 # Resets
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted and released through lle_rst_sync, so that every change of an SRAM input around a core reset is clocked"
+
+[[crossing]]
 scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
+from   = ["reg_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously, released through lle_rst_sync"
 

@@ -48,10 +48,18 @@ module lle #(
   // Resets
   // ==========================================================================
 
+  // The core reset clears the SRAM enables synchronously and every other
+  // register asynchronously.
+  // verilator lint_off SYNCASYNCNET
   logic core_rst_n;
+  // verilator lint_on SYNCASYNCNET
   logic port_rst_n;
 
-  lle_rst_sync u_core_rst_sync (
+  // The core reset is asserted and released on clk edges, which keeps every
+  // change of an SRAM input around a reset on a timed path.
+  lle_rst_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_rst_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),

@@ -45,7 +45,8 @@ module lle_calib (
   logic        pop;
   logic [2:0]  held;
   logic [2:0]  level;
-  logic        pass_busy;
+  logic [8:0]  pass_pair;
+  logic [8:0]  beat_pair;
 
   logic        window_start;
   logic        window_busy;
@@ -118,7 +119,7 @@ module lle_calib (
                       | capture_valid
                       | horner_valid
                       | pop
-                      | (cal_req & ~window_busy & ~pass_busy)
+                      | (cal_req & ~window_busy)
                       | (window_busy & ~cal_req)
                       | window_issue
                       | window_read
@@ -136,21 +137,16 @@ module lle_calib (
   // --------------------------------------------------------------------------
 
   // A beat is taken only while the output buffer has room for every beat in
-  // flight. The pipeline therefore never stalls, and a window access does not
-  // wait for out_ready once the pass has read its last pair.
+  // flight, so the pipeline never stalls.
   assign pop        = out_valid & out_ready;
   assign beat_ready = (held != 3'(DEPTH)) | pop;
   assign accept     = beat_valid & beat_ready;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      held      <= '0;
-      pass_busy <= 1'b0;
+      held <= '0;
     end else begin
       held <= held + 3'(accept) - 3'(pop);
-      if (accept) begin
-        pass_busy <= ~beat_last;
-      end
     end
   end
 
@@ -158,9 +154,9 @@ module lle_calib (
   // Register window
   // --------------------------------------------------------------------------
 
-  // The window waits from the first beat of a pass until the read of beat 511
-  // has been issued, and a beat always wins the SRAM port.
-  assign window_start = cal_req & ~window_busy & ~pass_busy & ~accept;
+  // A window access takes the SRAM port in any cycle in which no beat is
+  // taken, also between two beats of a pass. A beat always wins the port.
+  assign window_start = cal_req & ~window_busy & ~accept;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,7 +194,9 @@ module lle_calib (
   // SRAM port
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The enables have a synchronous clear, so that they change only on clock
+  // edges. The other SRAM inputs have no reset and matter only while enabled.
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       ram_enable <= '0;
     end else begin
@@ -208,11 +206,19 @@ module lle_calib (
     end
   end
 
-  // The pair address counts up from beat_first, because the window cannot
-  // move it while a pass is in progress.
+  // The pass counts its pairs apart from the port address, which a window
+  // access between two beats replaces.
+  assign beat_pair = beat_first ? 9'd0 : pass_pair + 9'd1;
+
   always_ff @(posedge gclk) begin
     if (accept) begin
-      ram_addr  <= beat_first ? 9'd0 : ram_addr + 9'd1;
+      pass_pair <= beat_pair;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      ram_addr  <= beat_pair;
       ram_write <= 1'b0;
       ram_read  <= 1'b1;
     end else if (window_start) begin

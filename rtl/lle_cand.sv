@@ -109,10 +109,18 @@ module lle_cand (
   // word as the first update read it, and its other column is current.
   assign collide = admit & (|cand_hit) & update_write & (cand_pair == pair3);
 
+  // Read enable, cleared on a clock edge like every SRAM enable
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= admit & (|cand_hit) & ~collide;
+    end
+  end
+
   // Stage valid bits
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q   <= 1'b0;
       s1_hit   <= 2'b00;
       s2_hit   <= 2'b00;
       s3_hit   <= 2'b00;
@@ -123,7 +131,6 @@ module lle_cand (
       s2_abort <= 1'b0;
       s3_abort <= 1'b0;
     end else begin
-      read_q   <= admit & (|cand_hit) & ~collide;
       s1_hit   <= admit ? cand_hit : 2'b00;
       s2_hit   <= s1_hit;
       s3_hit   <= s2_hit;
@@ -235,12 +242,19 @@ module lle_cand (
   logic [1:0]  write_half;
   logic [95:0] write_mask;
 
+  // Write enable, cleared on a clock edge like the read enable
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= update_write | clear_write | sweep_active;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q    <= 1'b0;
       rank_start <= 1'b0;
     end else begin
-      write_q    <= update_write | clear_write | sweep_active;
       rank_start <= s3_last;
     end
   end

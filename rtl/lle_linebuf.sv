@@ -78,11 +78,19 @@ module lle_linebuf #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_abort <= 1'b0;
-      rd_en    <= 1'b0;
     end else begin
       s1_valid <= px_valid;
       s1_abort <= px_abort;
-      rd_en    <= px_valid & (px_row >= 10'd6) & read_needed;
+    end
+  end
+
+  // The memory enables have a synchronous clear, as every register on an
+  // SRAM input must change only on a clock edge.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= px_valid & (px_row >= 10'd6) & read_needed;
     end
   end
 
@@ -132,10 +140,16 @@ module lle_linebuf #(
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_abort <= 1'b0;
-      wr_en    <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_abort <= s1_abort;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      wr_en <= '0;
+    end else begin
       for (int b = 0; b < 6; b++)
         wr_en[b] <= s1_valid & write_ready & (s1_bank == 3'(b));
     end

@@ -86,21 +86,34 @@ module lle_rank (
       start_pending <= 1'b0;
       pass_active   <= 1'b0;
       next_pair     <= 9'd0;
-      rank_read     <= 1'b0;
-      rank_pair     <= 9'd0;
       inflight      <= 4'd0;
     end else begin
       start_pending <= (start_pending | rank_start) & ~go;
       if (go)
         pass_active <= 1'b1;
       if (issue) begin
-        rank_pair <= next_pair;
         next_pair <= next_pair + 9'd1;
         if (next_pair == 9'd511)
           pass_active <= 1'b0;
       end
+      inflight <= inflight + {3'd0, issue} - {3'd0, pop};
+    end
+  end
+
+  // rank_read and rank_pair drive SRAM inputs here and in the candidate
+  // table, so they change only on clock edges: the enable has a synchronous
+  // clear, and the address needs no reset.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rank_read <= 1'b0;
+    end else begin
       rank_read <= issue;
-      inflight  <= inflight + {3'd0, issue} - {3'd0, pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue) begin
+      rank_pair <= next_pair;
     end
   end
 
@@ -333,13 +346,17 @@ module lle_rank (
     if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_pair   <= 9'd0;
+    end else if (sweep_active) begin
+      sweep_pair <= sweep_pair + 9'd1;
+      if (sweep_pair == 9'd511)
+        sweep_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
       prev_write_q <= 1'b0;
     end else begin
-      if (sweep_active) begin
-        sweep_pair <= sweep_pair + 9'd1;
-        if (sweep_pair == 9'd511)
-          sweep_active <= 1'b0;
-      end
       prev_write_q <= v5 | sweep_active;
     end
   end

@@ -2,7 +2,9 @@
 // lle_rst_sync.sv    Reset synchronizer with test bypass
 // ----------------------------------------------------------------------------
 
-module lle_rst_sync (
+module lle_rst_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -12,13 +14,22 @@ module lle_rst_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
+  // With SYNC_ASSERT the reset is also asserted through both flops, so that
+  // the registers it clears change only a clock-to-output time after an edge.
+  if (SYNC_ASSERT) begin : g_sync
+    always_ff @(posedge clk) begin
+      meta <= rst_in_n;
       held <= meta;
+    end
+  end else begin : g_async
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        meta <= 1'b0;
+        held <= 1'b0;
+      end else begin
+        meta <= 1'b1;
+        held <= meta;
+      end
     end
   end
 
