@@ -323,7 +323,7 @@ def pin_regions(core, die, slots, marks):
         "register": ("left", marks["previous_top"] + HALO, min(marks["previous_top"] + HALO + 400.0, marks["register_top"] - PIN_INSET)),
         "test": ("bottom", marks["candidate_right"] + PIN_INSET, marks["south_x"] - PIN_INSET),
     }
-    clock = (round((gap_left + gap_right) / 2, 3), height)
+    clock = (round((gap_left + gap_right) / 2, 3), height - 0.5)
     return regions, clock
 
 
