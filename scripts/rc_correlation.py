@@ -3,10 +3,14 @@
 # rc_correlation.py    Fitted wire RC against extraction of a layout
 # ----------------------------------------------------------------------------
 """Compares the estimate made from a routed layout's wires with the fitted
-RC table against OpenRCX extraction of the same layout at the slow corner:
-aggregate net capacitance, capacitance of the nets over 200 um, and the
-worst setup endpoint slacks. Exits 1 where a figure misses its limit or
-any step cannot run."""
+RC table against OpenRCX extraction of the same layout at the slow corner.
+The figures are the aggregate net capacitance, the capacitance of the nets
+over 200 um and the worst setup endpoint slacks. Exits 1 where a figure
+misses its limit or any step cannot run.
+
+A table with neighbour coefficients gives each wire its C to ground plus
+its C to the other nets' wires beside it on the same layer. A table without
+them gives one C per um of each layer."""
 
 import argparse
 import json
@@ -22,6 +26,7 @@ from pathlib import Path
 import numpy
 
 import rc_fit
+import rc_neighbours
 
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2"))
@@ -38,6 +43,11 @@ LISTED_ENDPOINTS = 3000
 
 # A pin more than this far from every wire node of its net is reported
 PIN_DISTANCE_UM = 1.0
+
+# Capacitance error bins of the nets over 200 um, in percent
+ERROR_BINS = [-math.inf, -20, -10, -5, 0, 5, 10, 20, math.inf]
+
+CAPACITANCE_KEYS = ("capacitance", "ground", "coupling", "coupling_two_tracks")
 
 
 # ============================================================================
@@ -135,7 +145,9 @@ def net_network(net, table, layout, macros):
     """Nodes, resistors, node capacitances and pin attachments of one net.
 
     Each wire segment is split where another segment, a via or a pin meets
-    it; its R is the layer's per um and its C is put half on each end."""
+    it; its R is the layer's per um and its C is put half on each end. With
+    neighbour coefficients a segment's C per um is its own, spread evenly
+    over its pieces."""
     units = layout["units"]
     nodes = {}
 
@@ -151,13 +163,18 @@ def net_network(net, table, layout, macros):
 
     resistors = []
     capacitance = {}
-    for layer, x1, y1, x2, y2 in net["segments"]:
+    runs = net.get("runs") or [(0.0, 0.0)] * len(net["segments"])
+    for (layer, x1, y1, x2, y2), (one, two) in zip(net["segments"], runs):
         node(layer, x1, y1)
         if (x1, y1) == (x2, y2):
             continue
         values = table["layers"].get(layer)
         if values is None:
             raise ValueError(f"net {net['name']}: the table has no {layer}")
+        per_um = values["capacitance"]
+        if "ground" in values:
+            span = (abs(x2 - x1) + abs(y2 - y1)) / units
+            per_um = values["ground"] + (values["coupling"] * one + values["coupling_two_tracks"] * two) / span
         if x1 == x2:
             low, high = sorted((y1, y2))
             stops = sorted({y for x, y in points[layer] if x == x1 and low <= y <= high})
@@ -170,7 +187,7 @@ def net_network(net, table, layout, macros):
             length = (abs(bx - ax) + abs(by - ay)) / units
             a, b = node(layer, ax, ay), node(layer, bx, by)
             resistors.append((a, b, values["resistance"] * length * 1e3))
-            half = values["capacitance"] * length / 2
+            half = per_um * length / 2
             capacitance[a] = capacitance.get(a, 0.0) + half
             capacitance[b] = capacitance.get(b, 0.0) + half
     for cut, lower, upper, x, y, count in net["vias"]:
@@ -329,12 +346,14 @@ def parse_args():
     parser.add_argument("--tech", required=True, type=Path, help="the flow's tech.json")
     parser.add_argument("--table", type=Path, default=rc_fit.TABLE)
     parser.add_argument("--set-rc", type=Path, help="take the layer values from a set-RC Tcl file instead of the table")
-    parser.add_argument("--scale-capacitance", type=float, default=1.0, help="factor on the table's capacitance")
+    parser.add_argument("--scale-capacitance", type=float, default=1.0,
+                        help="factor on the table's capacitance, to ground and to neighbours alike")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "lle_func.sdc")
     parser.add_argument("--work", required=True, type=Path, help="folder for SPEF files, logs and reports")
     parser.add_argument("--spef", type=Path, help="reuse this nominal extraction of the same DEF")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--outliers", type=int, default=15)
+    parser.add_argument("--worst-nets", type=int, default=20, help="nets over 200 um listed by size of error")
     return parser.parse_args()
 
 
@@ -351,7 +370,10 @@ def main():
         if args.set_rc:
             table["source"] = str(args.set_rc)
         for values in table["layers"].values():
-            values["capacitance"] *= args.scale_capacitance
+            for key in CAPACITANCE_KEYS:
+                if key in values:
+                    values[key] *= args.scale_capacitance
+        neighbours = any("ground" in values for values in table["layers"].values())
         lefs = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"] + [Path(p) for p in tech["macro_lef"]]
         libs = tech["slow_lib"]
         for path in [args.def_file, args.sdc, RULES, *lefs, *map(Path, libs)]:
@@ -376,8 +398,13 @@ def main():
 
     # Wires and extracted nets
     try:
-        _, cuts, lef_vias = rc_fit.read_tech_lef(lefs[0])
+        routing, cuts, lef_vias = rc_fit.read_tech_lef(lefs[0])
         wires, layout = rc_fit.read_def(args.def_file, lef_vias, cuts, geometry=True)
+        read_at = time.time()
+        if neighbours:
+            tracks, supply = rc_neighbours.read_layout_extras(args.def_file, routing)
+            rc_neighbours.neighbour_runs(list(wires.values()), tracks, supply, layout["units"])
+        swept_at = time.time()
         extracted = rc_fit.read_spef(nominal)
         nets, left = rc_fit.matched_nets(wires, extracted)
         macros = read_macro_pins(lefs[1:])
@@ -426,9 +453,15 @@ def main():
     print(f"  table {table.get('source', args.table)}, capacitance x{args.scale_capacitance:g}")
     print(f"  extraction {RULES.name}, slow corner capacitance x{scale:g}, {len(nets)} nets compared, left out {left}")
     print()
-    print("  layer      R kohm/um    C pF/um")
+    if neighbours:
+        print("  layer      R kohm/um    C pF/um      ground pF/um  beside 1 pF/um  beside 2 pF/um")
+    else:
+        print("  layer      R kohm/um    C pF/um")
     for layer, values in table["layers"].items():
-        print(f"  {layer:10s} {values['resistance']:.4e}  {values['capacitance']:.4e}")
+        line = f"  {layer:10s} {values['resistance']:.4e}  {values['capacitance']:.4e}"
+        if "ground" in values:
+            line += f"   {values['ground']:.4e}    {values['coupling']:.4e}      {values['coupling_two_tracks']:.4e}"
+        print(line)
     for cut, values in table["vias"].items():
         print(f"  {cut:10s} {values['resistance']:.4e}  (kohm per cut)")
     print()
@@ -478,6 +511,30 @@ def main():
         print(f"  {error[index] * 100:+6.1f} %  {measured[index] * 1e3:11.1f}  {estimated[index] * 1e3:11.1f}  {lengths[index]:9.0f}"
               f"  {net['extracted'][1] * scale * 1e3:11.1f}  {net['name']} ({layers})")
     print()
+
+    # Error spread and worst nets
+    print(f"  nets over {rc_fit.LONG_NET_UM:.0f} um by capacitance error (estimate - extraction) / extraction")
+    counts, _ = numpy.histogram(error[long] * 100, ERROR_BINS)
+    for low, high, count in zip(ERROR_BINS, ERROR_BINS[1:], counts):
+        span = f"below {high} %" if low == -math.inf else f"over {low} %" if high == math.inf else f"{low} % to {high} %"
+        print(f"  {span:16s} {count:6d} nets  {count / max(long.sum(), 1) * 100:5.1f} %")
+    percentiles = numpy.percentile(error[long] * 100, [1, 5, 25, 50, 75, 95, 99]) if long.any() else []
+    print("  percentiles 1 5 25 50 75 95 99: " + " ".join(f"{value:+.1f}" for value in percentiles))
+    print()
+    print(f"  worst {args.worst_nets} nets over {rc_fit.LONG_NET_UM:.0f} um, with each layer's length in um"
+          " and share beside a neighbour one and two tracks away")
+    print("  error    extracted fF  estimate fF  net")
+    for index in numpy.argsort(-numpy.where(long, numpy.abs(error), -math.inf))[:args.worst_nets]:
+        net = nets[index]
+        parts = []
+        for layer, value in sorted(net["length"].items()):
+            if value < 1:
+                continue
+            one, two = net.get("coupled", {}).get(layer, (0.0, 0.0))
+            parts.append(f"{layer} {value:.0f} ({one / value:.2f} {two / value:.2f})")
+        print(f"  {error[index] * 100:+6.1f} %  {measured[index] * 1e3:11.1f}  {estimated[index] * 1e3:11.1f}"
+              f"  {net['name']}: {', '.join(parts)}")
+    print()
     print("  worst endpoints by slack difference (estimate - extracted)")
     if unlisted:
         print(f"  {len(unlisted)} endpoints are missing from the other run's {LISTED_ENDPOINTS} worst, first {unlisted[0]}")
@@ -487,8 +544,8 @@ def main():
         print(f"  {difference * 1e3:+7.0f} ps  extracted {reference:7.3f}  estimate {estimate:7.3f}  {endpoint}")
     print()
     extraction = "reused" if args.spef else f"{extracted_at - started:.0f} s"
-    print(f"  run time: extraction {extraction}, wires and SPEF {written_at - extracted_at:.0f} s, "
-          f"timing {timed_at - written_at:.0f} s")
+    print(f"  run time: extraction {extraction}, wires {read_at - extracted_at:.0f} s, neighbours {swept_at - read_at:.0f} s,"
+          f" SPEF {written_at - swept_at:.0f} s, timing {timed_at - written_at:.0f} s")
 
     if failures:
         print(f"rc_correlation: FAIL: {', '.join(failures)}")

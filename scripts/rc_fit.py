@@ -2,9 +2,12 @@
 # ----------------------------------------------------------------------------
 # rc_fit.py    Per-layer wire and via RC fitted to extraction
 # ----------------------------------------------------------------------------
-"""Fits per-layer wire resistance and capacitance per micron and resistance
+"""Fits per-layer wire resistance per micron, capacitance per micron to
+ground and to a same-layer neighbour one and two tracks away, and resistance
 per via cut to the extracted parasitics of a routed layout, and writes the
-table that the flow's estimates read."""
+table that the flow's estimates read. Each layer also gets one capacitance
+per micron at the layout's mean neighbour run, for the estimates that see
+no neighbours."""
 
 import argparse
 import datetime
@@ -16,6 +19,8 @@ import sys
 from pathlib import Path
 
 import numpy
+
+import rc_neighbours
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "flow" / "rc_table.json"
@@ -342,6 +347,13 @@ def design_matrix(nets, layers, cuts):
     return lengths, counts
 
 
+def neighbour_matrix(nets, layers):
+    """Per net and layer, the um beside another net one track and two tracks away."""
+    one = numpy.array([[net["coupled"].get(layer, (0.0, 0.0))[0] for layer in layers] for net in nets])
+    two = numpy.array([[net["coupled"].get(layer, (0.0, 0.0))[1] for layer in layers] for net in nets])
+    return one, two
+
+
 def matched_nets(wires, extracted):
     """Routed signal and clock nets that extraction annotated, and counts of those left out."""
     kept, left = [], {"supply": 0, "no routed wire": 0, "not in the SPEF": 0}
@@ -358,19 +370,41 @@ def matched_nets(wires, extracted):
 
 
 def fit(nets, layers, cuts, capacitance_scale):
-    """Per-layer C (pF/um), per-layer R (kohm/um) and per-cut R (kohm)."""
+    """Per-layer R (kohm/um), C to ground and to a neighbour (pF/um) and per-cut R (kohm).
+
+    A layer's capacitance is its C at the mean neighbour run of all fitted
+    nets, which is what a single value per layer must stand for."""
     lengths, counts = design_matrix(nets, layers, cuts)
+    one, two = neighbour_matrix(nets, layers)
     capacitance = numpy.array([net["extracted"][0] for net in nets]) * capacitance_scale
     resistance = numpy.array([net["extracted"][2] for net in nets]) / 1e3
-    used = lengths.sum(axis=0) > 0
-    per_um = numpy.zeros(len(layers))
-    per_um[used] = nnls(lengths[:, used], capacitance)
+
+    # Capacitance
+    columns = numpy.hstack([lengths, one, two])
+    present = columns.sum(axis=0) > 0
+    per_um = numpy.zeros(columns.shape[1])
+    per_um[present] = nnls(columns[:, present], capacitance)
+    ground, coupling, coupling_two = per_um.reshape(3, len(layers))
+    total_length = lengths.sum(axis=0)
+    used = total_length > 0
+    beside_one = one.sum(axis=0) / numpy.where(used, total_length, 1.0)
+    beside_two = two.sum(axis=0) / numpy.where(used, total_length, 1.0)
+    mean = ground + coupling * beside_one + coupling_two * beside_two
+
+    # Resistance
     columns = numpy.hstack([lengths, counts])
     present = columns.sum(axis=0) > 0
     ohms = numpy.zeros(columns.shape[1])
     ohms[present] = nnls(columns[:, present], resistance)
+
     return {
-        "layers": {layer: {"resistance": float(ohms[index]), "capacitance": float(per_um[index])}
+        "layers": {layer: {"resistance": float(ohms[index]),
+                           "capacitance": float(mean[index]),
+                           "ground": float(ground[index]),
+                           "coupling": float(coupling[index]),
+                           "coupling_two_tracks": float(coupling_two[index]),
+                           "beside_per_um": {"one_track": round(float(beside_one[index]), 4),
+                                             "two_tracks": round(float(beside_two[index]), 4)}}
                    for index, layer in enumerate(layers) if used[index]},
         "vias": {cut: {"resistance": float(ohms[len(layers) + index])}
                  for index, cut in enumerate(cuts) if present[len(layers) + index]},
@@ -394,16 +428,24 @@ def wire_average(nets, table, layers, cuts, use):
     long_cuts = {cut: sum(net["cuts"].get(cut, 0) for net in long) for cut in cuts}
     resistance = sum(table["layers"][layer]["resistance"] * value for layer, value in length.items()) / total
     resistance += sum(table["vias"][cut]["resistance"] * value for cut, value in long_cuts.items()) / long_length
-    capacitance = sum(table["layers"][layer]["capacitance"] * value for layer, value in length.items()) / total
+    capacitance = sum(estimate(net, table)[0] for net in chosen) / total
     return {"resistance": resistance, "capacitance": capacitance,
             "length_um": {layer: round(value, 1) for layer, value in length.items() if value},
             "vias_per_um_over_long_nets": {cut: round(value / long_length, 5) for cut, value in long_cuts.items() if value}}
 
 
 def estimate(net, table):
-    """(C in pF, R in ohm) of one net from its routed wires and a table."""
-    capacitance = sum(table["layers"].get(layer, {}).get("capacitance", 0.0) * value
-                      for layer, value in net["length"].items())
+    """(C in pF, R in ohm) of one net from its routed wires and a table.
+
+    A table with neighbour coefficients needs the net's neighbour run."""
+    capacitance = 0.0
+    for layer, value in net["length"].items():
+        values = table["layers"].get(layer, {})
+        if "ground" in values:
+            one, two = net["coupled"].get(layer, (0.0, 0.0))
+            capacitance += values["ground"] * value + values["coupling"] * one + values["coupling_two_tracks"] * two
+        else:
+            capacitance += values.get("capacitance", 0.0) * value
     resistance = sum(table["layers"].get(layer, {}).get("resistance", 0.0) * value
                      for layer, value in net["length"].items())
     resistance += sum(table["vias"].get(cut, {}).get("resistance", 0.0) * value for cut, value in net["cuts"].items())
@@ -450,7 +492,9 @@ def commit():
 
 def load(args):
     routing, cuts, lef_vias = read_tech_lef(args.tech_lef)
-    wires = read_def(args.def_file, lef_vias, cuts)
+    wires, layout = read_def(args.def_file, lef_vias, cuts, geometry=True)
+    tracks, supply = rc_neighbours.read_layout_extras(args.def_file, routing)
+    rc_neighbours.neighbour_runs(list(wires.values()), tracks, supply, layout["units"])
     extracted = read_spef(args.spef)
     nets, left = matched_nets(wires, extracted)
     if not nets:
@@ -489,7 +533,8 @@ def main():
         },
         "corner": "slow",
         "capacitance_scale": SLOW_CAPACITANCE_SCALE,
-        "units": {"resistance": "kohm/um", "capacitance": "pF/um", "via_resistance": "kohm per cut"},
+        "units": {"resistance": "kohm/um", "capacitance": "pF/um", "ground": "pF/um",
+                  "coupling": "pF per um beside a neighbour, each side", "via_resistance": "kohm per cut"},
         "nets_fitted": len(nets),
         "nets_left_out": left,
         **table,
@@ -497,7 +542,8 @@ def main():
     args.out.write_text(json.dumps(record, indent=2) + "\n")
     print(f"rc_fit: {len(nets)} nets fitted, table in {args.out}")
     for layer, values in table["layers"].items():
-        print(f"  {layer:10s} R {values['resistance']:.4e} kohm/um  C {values['capacitance']:.4e} pF/um")
+        print(f"  {layer:10s} R {values['resistance']:.4e} kohm/um  C {values['capacitance']:.4e} pF/um  "
+              f"ground {values['ground']:.4e}  coupling {values['coupling']:.4e} {values['coupling_two_tracks']:.4e}")
     for cut, values in table["vias"].items():
         print(f"  {cut:10s} R {values['resistance']:.4e} kohm")
     for use in ("signal", "clock"):
