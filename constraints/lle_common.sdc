@@ -134,6 +134,9 @@ if {$lle_mode eq "shift"} {
 # rst_n is sampled by lle_rst_sync on both edges, and reg_rst_n is asserted
 # without a clock and released through it. Neither has a clock of its own,
 # so bound their wires to one core period and drop the hold check.
+# rst_n ends on the D pin of the synchronizer's first flop, which needs an
+# arrival to be timed at all; the bound replaces the clock's requirement.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The pins change without a clock to hold against; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
