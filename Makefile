@@ -313,13 +313,15 @@ $(BUILD)/lle.toml.draft: $(FINAL)/stage.ok flow/signoff_draft.py
 draft: $(BUILD)/lle.toml.draft
 
 # Own checks of the final layout, then the whole sign-off; every check runs,
-# and the target fails if any one failed
+# and the target fails if any one failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views \
              check-sram-inputs reset-paths correlation check-stage-margins
 
 signoff: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Continuous integration: model, bench, the flow at full size to the final

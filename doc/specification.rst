@@ -362,7 +362,10 @@ because the ranking can start only after the last candidate update.
 9. Revision
 ===========
 
-The RTL is frozen at commit ece526d, the first that holds every unit at
-full size. The layout, the sign-off runs and the records in ``runs/`` are
-made from it. From then on an RTL change needs a reason from a report, a
-review or a failing test, and is recorded in ``runs/``.
+The RTL was first frozen at commit ece526d, the first that holds every unit
+at full size. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in ``runs/``. Review cases DR-17
+and DR-18 changed the reset synchronizer, the SRAM enables and the
+calibration window (record R11), and the RTL is frozen again at commit
+579315d. The layout, the sign-off runs and the records from R11 on are made
+from it.

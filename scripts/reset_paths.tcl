@@ -36,9 +36,9 @@ if {[llength $launch] != 1} {
     error "found [llength $launch] clock pins for the last flop of u_core_rst_sync"
 }
 set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*" *]
-set enables [get_pins -quiet -of_objects $macros -filter "direction == input && (name =~ *_MEN)"]
-if {[llength $macros] != 13 || [llength $enables] != 22} {
-    error "found [llength $macros] SRAMs and [llength $enables] memory enable pins, expected 13 and 22"
+set enables [get_pins -quiet -of_objects $macros -filter "name == A_MEN || name == B_MEN"]
+if {[llength $macros] != 13 || [llength $enables] != 23} {
+    error "found [llength $macros] SRAMs and [llength $enables] memory enable pins, expected 13 and 23"
 }
 
 # Registers that drive the enables: the start points of their paths
@@ -65,7 +65,7 @@ puts $report "corner $corner: [llength $enables] memory enable pins of [llength 
 
 # Reset flop to the enable registers, then enable registers to the pins
 set hops [list reset_to_register [list -from $launch -to [get_pins -of_objects $registers -filter "direction == input"]] \
-               register_to_sram  [list -from [get_pins -of_objects $registers -filter "is_clock_pin"] -to $enables]]
+               register_to_sram  [list -from [get_pins -of_objects $registers -filter "name == CLK"] -to $enables]]
 foreach {hop args} $hops {
     foreach {delay check} {max setup min hold} {
         set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1000 -endpoint_path_count 1]
