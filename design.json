@@ -58,14 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=overflow",
+      "+test=overflow,stall_regport",
       "+test=registers",
       "+test=config",
       "+test=calib",
       "+test=rows8",
       "+test=rows1024",
       "+test=markers",
-      "+test=core_reset",
+      "+test=core_reset,reset_calib +verilator+rand+reset+2",
       "+test=reg_reset",
       "+test=both_resets"
     ]

@@ -39,87 +39,111 @@ synchronizer latencies occur.
 The runs are listed below. Cycles counts ``clk`` cycles from the start of the
 run, and the time is the simulator's wall-clock time.
 
-=========== ============================================== ========= ========= ======
-Run         Stimulus and checks                            Finding   Cycles    Time
-=========== ============================================== ========= ========= ======
-workload    Case workload, five frames of 20 rows back to  DR-2,     54,549    0.4 s
-            back, ``prof_tready`` high. Prints the figures DR-4,
-            of section 4                                   DR-7
-stalls      Cases competing and angles (lines at 0, 30, 45 DR-1,     99,099    0.7 s
-            and 60 degrees) under random ``prof_tready``   DR-4,
-            stalls and bursts, and ``pix_valid`` gaps of 1 DR-13
-            to 400 cycles. STATUS shows no overflow
-overflow    Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1.1 s
-            cycles after A's first beat skips B and sets
-            OVERFLOW, and C is ranked against A. A hold of
-            2,900 skips nothing, nor does a hold of 5,000
-            cycles after beat 505 of D. Bisection finds
-            the bound (section 5). Holds of 5,000 cycles
-            after beats 488 to 508 of a profile, where the
-            stream and OVERFLOW must agree
-registers   Reset values, four patterns into every shadow  DR-15     84,420    0.7 s
-            register, read-only registers, ten undefined
-            addresses, W1C of each flag, COMMIT with bit 0
-            clear, ARMED after COMMIT, after a shadow
-            write and after the pix_sof that takes the
-            set. F1 keeps the old set because of a write
-            behind the commit, and F2 takes both writes.
-            F5 runs with the largest kernels on
-            full-contrast stripes, so that every filter
-            output saturates at both limits. F6 and F7
-            are random black and white pixels under
-            kernels that make rows rest on gxx saturating
-            at +32,767 in even columns (F6) and on the low
-            bits of the rotation CORDIC in odd columns
-            (F7)
-config      Case config_change. Kernel and threshold       DR-3      39,705    0.3 s
-            writes with COMMIT in the middle of frame 0.
-            Weight writes with COMMIT about 250 cycles
-            after the last pair of frame 1, so that frame
-            2's pix_sof changes the active set while frame
-            1 is still ranked. ``prof_tready`` is low for
-            1,200 cycles from beat 8 of frame 1's profile,
-            which must end after that pix_sof, so most of
-            the ranking runs after the change. Shadow
-            read-back
-calib       Case calib. All 4,096 window words, reserved             243,184   1.2 s
-            words written with ones, 96 words read back,
-            CALMODE 1 profiles. One read and one rewrite
-            per frame begun during the ranking, which must
-            not be acknowledged before the pass has ended.
-            ``reg_rst_n`` while a window write that the
-            core has taken waits for the pass, after which
-            the word holds the new value
-rows8       Case rows8, four frames of 8 rows                        19,224    0.1 s
-rows1024    Case rows1024, one frame of 1,024 rows                   525,589   3.7 s
-markers     Case markers, 24 frames of 16 rows with each   DR-14     188,704   1.1 s
-            rule of the pixel input, drops in the first
-            rows and two drops in a row, the flags after
-            each fault, and the next good frame's profile.
-            One drop comes at row 6, pair 1, before the
-            window of centre row 3, pair 0 is complete
-core_reset  Case core_reset. ``rst_n`` alone during a      DR-5      59,736    0.4 s
-            frame, after 100 beats of a profile and 2 ns
-            after the edge that samples a register write.
-            The next frame's pix_sof in the first cycle
-            that can take it, a register access pending
-            across the reset, reset values, calibration
-            words kept
-reg_reset   Case workload running while ``reg_rst_n`` is   DR-16     54,552    0.4 s
-            asserted at 70 points of a write transfer
-            (every 8 ns over 14 ``reg_clk`` cycles) and 24
-            points of a read. The register holds the old
-            or the new value, and an access in the first
-            cycle after the reset completes
-both_resets Case rows8. Both resets during a frame and at  DR-5,     59,185    0.4 s
-            12 points of a write transfer, reset values,   DR-16
-            then the case again from its first frame.
-            Reset release in test mode, where a pair in
-            the first cycle after it is taken
-=========== ============================================== ========= ========= ======
+============= ============================================== ========= ========= ======
+Run           Stimulus and checks                            Finding   Cycles    Time
+============= ============================================== ========= ========= ======
+workload      Case workload, five frames of 20 rows back to  DR-2,     54,549    0.4 s
+              back, ``prof_tready`` high. Prints the figures DR-4,
+              of section 4                                   DR-7
+stalls        Cases competing and angles (lines at 0, 30, 45 DR-1,     99,099    0.7 s
+              and 60 degrees) under random ``prof_tready``   DR-4,
+              stalls and bursts, and ``pix_valid`` gaps of 1 DR-13
+              to 400 cycles. STATUS shows no overflow
+overflow      Case overflow at 8 rows. A hold of 3,100       DR-6      176,994   1.1 s
+              cycles after A's first beat skips B and sets
+              OVERFLOW, and C is ranked against A. A hold of
+              2,900 skips nothing, nor does a hold of 5,000
+              cycles after beat 505 of D. Bisection finds
+              the bound (section 5). Holds of 5,000 cycles
+              after beats 488 to 508 of a profile, where the
+              stream and OVERFLOW must agree
+registers     Reset values, four patterns into every shadow  DR-15     84,420    0.7 s
+              register, read-only registers, ten undefined
+              addresses, W1C of each flag, COMMIT with bit 0
+              clear, ARMED after COMMIT, after a shadow
+              write and after the pix_sof that takes the
+              set. F1 keeps the old set because of a write
+              behind the commit, and F2 takes both writes.
+              F5 runs with the largest kernels on
+              full-contrast stripes, so that every filter
+              output saturates at both limits. F6 and F7
+              are random black and white pixels under
+              kernels that make rows rest on gxx saturating
+              at +32,767 in even columns (F6) and on the low
+              bits of the rotation CORDIC in odd columns
+              (F7)
+config        Case config_change. Kernel and threshold       DR-3      39,705    0.3 s
+              writes with COMMIT in the middle of frame 0.
+              Weight writes with COMMIT about 250 cycles
+              after the last pair of frame 1, so that frame
+              2's pix_sof changes the active set while frame
+              1 is still ranked. ``prof_tready`` is low for
+              1,200 cycles from beat 8 of frame 1's profile,
+              which must end after that pix_sof, so most of
+              the ranking runs after the change. Shadow
+              read-back
+calib         Case calib. All 4,096 window words, reserved             243,184   1.2 s
+              words written with ones, 96 words read back,
+              CALMODE 1 profiles. One read and one rewrite
+              per frame begun during the ranking, each
+              acknowledged within the bound of interface
+              section 5. ``reg_rst_n`` during a window
+              write that the core has taken, after which
+              the word holds the old or the new value
+rows8         Case rows8, four frames of 8 rows                        19,224    0.1 s
+rows1024      Case rows1024, one frame of 1,024 rows                   525,589   3.7 s
+markers       Case markers, 24 frames of 16 rows with each   DR-14     188,704   1.1 s
+              rule of the pixel input, drops in the first
+              rows and two drops in a row, the flags after
+              each fault, and the next good frame's profile.
+              One drop comes at row 6, pair 1, before the
+              window of centre row 3, pair 0 is complete
+core_reset    Case core_reset. ``rst_n`` alone during a      DR-5      59,736    0.4 s
+              frame, after 100 beats of a profile and 2 ns
+              after the edge that samples a register write.
+              The next frame's pix_sof in the first cycle
+              that can take it, a register access pending
+              across the reset, reset values, calibration
+              words kept
+reg_reset     Case workload running while ``reg_rst_n`` is   DR-16     54,552    0.4 s
+              asserted at 70 points of a write transfer
+              (every 8 ns over 14 ``reg_clk`` cycles) and 24
+              points of a read. The register holds the old
+              or the new value, and an access in the first
+              cycle after the reset completes
+both_resets   Case rows8. Both resets during a frame and at  DR-5,     59,185    0.4 s
+              12 points of a write transfer, reset values,   DR-16
+              then the case again from its first frame.
+              Reset release in test mode, where a pair in
+              the first cycle after it is taken
+reset_calib   Case reset_calib, after core_reset in one      DR-17     --        --
+              simulation from random register contents.
+              ``rst_n`` for the shortest time allowed at
+              eight points of a calibration pass and on
+              every ``clk`` cycle of a window write and of a
+              window read until ``reg_ack``. The pairs in
+              use after each reset and the whole window
+              after each sweep read back as written, and
+              the next frame matches the model
+stall_regport Case stall_regport, after overflow in one      DR-18     --        --
+              simulation. ``prof_tready`` low for over
+              20,000 cycles after beat 40, while five
+              frames are skipped, OVERFLOW is read and a
+              window word is written and read back within
+              the bound; then the profile resumes bit-exact,
+              and window writes under random
+              ``prof_tready`` reach the profiles that
+              interface section 4.4 states
+============= ============================================== ========= ========= ======
 
-The twelve runs take 10.3 s together. rows1024 takes 3.7 s of it, because its
-frame has 524,288 pairs.
+The first twelve runs took 10.3 s together before the last two were added.
+rows1024 takes 3.7 s of it, because its frame has 524,288 pairs. The
+sign-off command runs the runs in twelve simulations, reset_calib and
+stall_regport each after another run, because it takes twelve at most. Its
+bench check on commit 579315d took 99 s, the simulator's build included, and
+the runs alone stayed under 40 s. Every run also checks the rules that the
+testbench's own README lists for all runs: the reset entry of two or three
+edges, outputs changing only on clock edges, and the register-port bound.
 
 4. Figures
 ==========

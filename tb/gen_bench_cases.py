@@ -328,11 +328,126 @@ def case_core_reset():
     return dict(frames=frames, beats=beats, gives=gives)
 
 
+def calibration_table(rng):
+    """Coefficients that change from column to column, as 3,072 window words."""
+    column = np.arange(model.COLUMNS, dtype=np.int64)
+    coefficients = np.zeros((6, model.COLUMNS), dtype=np.int64)
+    coefficients[0] = 29 * column - 14800 + rng.integers(-200, 200, model.COLUMNS)
+    coefficients[1] = rng.integers(-3000, 3000, model.COLUMNS)
+    coefficients[2] = rng.integers(-6000, 6000, model.COLUMNS)
+    coefficients[3] = rng.integers(-12000, 12000, model.COLUMNS)
+    coefficients[4] = rng.integers(-8000, 8000, model.COLUMNS)
+    coefficients[5] = rng.integers(-8000, 8000, model.COLUMNS)
+    return model.calibration_to_words(coefficients)
+
+
+def window_address(pair, word):
+    return model.CAL_BASE + 8 * pair + word
+
+
+def with_word(words, pair, word, value):
+    changed = np.array(words, dtype=np.int64)
+    changed[6 * pair + word] = value
+    return changed
+
+
+def differing_beats(first, second):
+    return set(np.nonzero(np.asarray(first) != np.asarray(second))[0].tolist())
+
+
+def point_count(beats):
+    beats = np.asarray(beats, dtype=np.uint64)
+    return sum(np.count_nonzero(((beats >> np.uint64(shift)) & np.uint64(0xFFFF)) != 0x8000) for shift in (0, 32))
+
+
+def has_points(beats, pair):
+    beat = int(beats[pair])
+    return (beat & 0xFFFF) != 0x8000 and ((beat >> 32) & 0xFFFF) != 0x8000
+
+
+# Word that the write sweep of reset_calib alternates, and the pairs of the
+# window writes of stall_regport: one behind the stalled beat, then one far
+# ahead of and one behind the beats on the port while the stream toggles.
+SWEEP_PAIR, SWEEP_WORD = 137, 0
+STALL_PAIR, STALL_WORD = 20, 0
+AHEAD_PAIR, AHEAD_WORD = 400, 3
+BEHIND_PAIR, BEHIND_WORD = 10, 3
+
+
+def case_reset_calib():
+    """F is cut by the core resets, G runs after each of them.
+
+    Profiles: F and G with the loaded table, then G with the sweep word
+    replaced. The write of frame 1 gives that word and its new value.
+    """
+    rng = np.random.default_rng(2505)
+    rows = 8
+    frames = [line_frame(rng, rows, wave(3.6, 0.35, 260.0), 185),
+              line_frame(rng, rows, wave(3.9, 0.3, 210.0, 1.1), 175)]
+    words = calibration_table(rng)
+    calmode = [(0, model.ADDRESS["CALMODE"], 1)]
+    old = int(words[6 * SWEEP_PAIR + SWEEP_WORD])
+    new = old ^ 0x0A5A_1C3D
+    changed = with_word(words, SWEEP_PAIR, SWEEP_WORD, new)
+
+    first, _ = model.expected_beats(frames[:1], calmode, words)
+    second, _ = model.expected_beats(frames[1:], calmode, words)
+    third, _ = model.expected_beats(frames[1:], calmode, changed)
+    require(point_count(first[0]) > 900, "reset_calib: F has too few points")
+    require(has_points(second[0], SWEEP_PAIR), "reset_calib: G has no point at the sweep pair")
+    require(differing_beats(second[0], third[0]) == {SWEEP_PAIR},
+            "reset_calib: the sweep word does not change exactly its beat of G")
+    writes = calmode + [(1, window_address(SWEEP_PAIR, SWEEP_WORD), new)]
+    return dict(frames=frames, beats=[first[0], second[0], third[0]], gives=[1, 1], writes=writes,
+                calibration=words)
+
+
+def case_stall_regport():
+    """F1 is stalled after beat 40 while F2 to F6 arrive and are skipped.
+
+    The window write of frame 7 is made during the stall, and those of
+    frame 9 while F8 streams. The last profile is F8 with the writes of
+    frame 9 applied, for the beats that may already take them.
+    """
+    rng = np.random.default_rng(2606)
+    rows = 8
+    frames = [line_frame(rng, rows, wave(3.4 + 0.1 * k, 0.4, 230.0 + 10 * k, 0.3 * k), 170 + 3 * k)
+              for k in range(10)]
+    words = calibration_table(rng)
+    outcomes = ["profile", "profile"] + ["skipped"] * 5 + ["profile"] * 3
+    calmode = [(0, model.ADDRESS["CALMODE"], 1)]
+
+    def changed_word(pair, word):
+        return window_address(pair, word), int(words[6 * pair + word]) ^ 0x1357_2468
+
+    stall = [(7,) + changed_word(STALL_PAIR, STALL_WORD)]
+    streaming = [(9,) + changed_word(AHEAD_PAIR, AHEAD_WORD), (9,) + changed_word(BEHIND_PAIR, BEHIND_WORD)]
+    beats, gives = model.expected_beats(frames, calmode + stall + streaming, words, outcomes)
+    early = [(8, address, data) for _, address, data in streaming]
+    alternate = model.expected_beats(frames, calmode + stall + early, words, outcomes)[0][3]
+
+    unchanged = model.expected_beats(frames, calmode, words, outcomes)[0]
+    early_stall = [(1, address, data) for _, address, data in stall]
+    stalled_new = model.expected_beats(frames, calmode + early_stall, words, outcomes)[0]
+    require(differing_beats(stalled_new[1], beats[1]) == {STALL_PAIR},
+            "stall_regport: the stall write would not show in the stalled profile")
+    require(differing_beats(unchanged[2], beats[2]) == {STALL_PAIR},
+            "stall_regport: the stall write does not show in the next profile")
+    require(differing_beats(beats[3], alternate) == {AHEAD_PAIR, BEHIND_PAIR},
+            "stall_regport: the streaming writes do not change exactly their beats")
+    require(differing_beats(unchanged[4], beats[4]) == {STALL_PAIR, AHEAD_PAIR, BEHIND_PAIR},
+            "stall_regport: the last profile does not show all three writes")
+    return dict(frames=frames, beats=beats + [alternate], gives=gives,
+                writes=calmode + stall + streaming, calibration=words)
+
+
 CASES = {
-    "overflow":   case_overflow,
-    "registers":  case_registers,
-    "markers":    case_markers,
-    "core_reset": case_core_reset,
+    "overflow":      case_overflow,
+    "registers":     case_registers,
+    "markers":       case_markers,
+    "core_reset":    case_core_reset,
+    "reset_calib":   case_reset_calib,
+    "stall_regport": case_stall_regport,
 }
 
 
@@ -351,12 +466,13 @@ def write_case(name, spec):
     rows = frames[0].shape[0]
     writes = spec.get("writes", [])
     beats = spec["beats"]
-    meta = [rows, len(frames), len(writes), 0, LANES]
+    words = spec.get("calibration")
+    meta = [rows, len(frames), len(writes), 0 if words is None else model.CAL_WORDS, LANES]
     write_lines(folder / "meta.hex", ["%08x" % value for value in meta])
     write_lines(folder / "config.hex",
                 ["%02x%04x%08x" % (frame, address & 0x3FFF, data & 0xFFFFFFFF)
                  for frame, address, data in writes])
-    write_lines(folder / "calib.hex", [])
+    write_lines(folder / "calib.hex", [] if words is None else ["%08x" % (int(word) & 0xFFFFFFFF) for word in words])
     pairs = np.concatenate([model.pairs_of(pixels).reshape(-1) for pixels in frames])
     write_lines(folder / "pixels.hex", np.char.mod("%04x", pairs).tolist())
     write_lines(folder / "expect.hex", np.char.mod("%016x", np.concatenate(beats)).tolist())
@@ -367,7 +483,7 @@ def write_case(name, spec):
 def main():
     for name in sys.argv[1:] or list(CASES):
         frames, rows, profiles = write_case(name, CASES[name]())
-        print("%-12s rows %4d  frames %2d  profiles %2d" % (name, rows, frames, profiles))
+        print("%-14s rows %4d  frames %2d  profiles %2d" % (name, rows, frames, profiles))
 
 
 if __name__ == "__main__":

@@ -21,6 +21,19 @@ module lle_tb;
   localparam int REG_TIMEOUT    = 6000;
   localparam int ERRORS_SHOWN   = 40;
 
+  // Reset and register port figures
+  localparam int RESET_CYCLES   = 4;
+  localparam int SETTLE_CYCLES  = 20;
+  localparam int REG_ACK_LIMIT  = 5;
+  localparam int CAL_ACK_LIMIT  = 110;
+  localparam int WINDOW_LEAD    = 7;
+  localparam int STALL_CYCLES   = 20000;
+
+  // Core reset as seen at the ports
+  localparam int CORE_RUNNING   = 0;
+  localparam int CORE_ENTERING  = 1;
+  localparam int CORE_IN_RESET  = 2;
+
   localparam logic [13:0] ADDR_ID        = 14'h0000;
   localparam logic [13:0] ADDR_STATUS    = 14'h0001;
   localparam logic [13:0] ADDR_COMMIT    = 14'h0002;
@@ -138,19 +151,36 @@ module lle_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  function automatic void split_runs(input string list, ref string runs [$]);
+    int first;
+    runs.delete();
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        if (k > first)
+          runs.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
   // reg_clk is 40 ns. In the register and reset runs every 32nd low phase is
   // 1 ns longer, so that its edges slide across the whole clk cycle and both
   // synchronizer latencies occur.
   initial begin
     string name;
+    string runs [$];
     int    slip_every;
     int    count;
     slip_every = 0;
     count = 0;
-    if ($value$plusargs("test=%s", name))
-      if (name == "registers" || name == "calib" || name == "core_reset" || name == "reg_reset"
-          || name == "both_resets" || name == "config")
-        slip_every = 32;
+    if ($value$plusargs("test=%s", name)) begin
+      split_runs(name, runs);
+      foreach (runs[k])
+        if (runs[k] == "registers" || runs[k] == "calib" || runs[k] == "core_reset"
+            || runs[k] == "reg_reset" || runs[k] == "both_resets" || runs[k] == "config"
+            || runs[k] == "reset_calib")
+          slip_every = 32;
+    end
     #13.0;
     forever begin
       reg_clk = 1'b1;
@@ -254,10 +284,13 @@ module lle_tb;
   // Profile monitor
   // ==========================================================================
 
+  // alternate is a second profile of the same frame, whose beats apply where
+  // a window write that reached the core during the profile may show.
   typedef struct {
     int profile;
     int frame;
     bit optional;
+    int alternate;
   } expectation_t;
 
   expectation_t expected [$];
@@ -274,35 +307,73 @@ module lle_tb;
   longint eof_cycle        [FRAME_SLOTS];
   longint eof_ready_low    [FRAME_SLOTS];
   longint sof_cycle        [FRAME_SLOTS];
+  int     alternate_of     [FRAME_SLOTS];
   int     worst_latency    = 0;
   int     last_latency     = 0;
   int     hold_request     = 0;
   int     hold_beat        = 0;
   int     hold_left        = 0;
   int     since_core_reset = 100;
+  int     reset_edges      = 0;
+  int     lead_pair        [$];
+  int     lead_first       [$];
+  int     leads_applied    = 0;
+
+  initial
+    foreach (alternate_of[f])
+      alternate_of[f] = -1;
+
+  // A window write to pair q is followed from the rise of reg_req, and p is
+  // the first beat not yet transferred when reg_ack rises (-1 until then).
+  // Beat q of the current profile keeps the old word if it was transferred
+  // before reg_req rose, carries the new one if q >= p + WINDOW_LEAD, and
+  // may carry either otherwise.
+  function automatic logic [63:0] wanted_beat(input int index, output bit either,
+                                              output logic [63:0] other);
+    logic [63:0] wanted;
+    wanted = expect_mem[current.profile * PAIRS + index];
+    other = wanted;
+    either = 1'b0;
+    if (current.alternate < 0)
+      return wanted;
+    other = expect_mem[current.alternate * PAIRS + index];
+    foreach (lead_pair[k])
+      if (lead_pair[k] == index) begin
+        if (lead_first[k] >= 0 && index >= lead_first[k] + WINDOW_LEAD) begin
+          leads_applied++;
+          return other;
+        end
+        either = 1'b1;
+      end
+    return wanted;
+  endfunction
 
   task automatic take_beat();
     logic [63:0] wanted;
+    logic [63:0] other;
+    bit either;
     if (!in_profile) begin
       if (!prof_tuser)
         fail("first beat of a profile without prof_tuser");
       if (expected.size() == 0) begin
         fail("profile not expected");
-        current = '{profile: -1, frame: -1, optional: 1'b0};
+        current = '{profile: -1, frame: -1, optional: 1'b0, alternate: -1};
       end else
         current = expected.pop_front();
       in_profile = 1'b1;
       beat = 0;
       profiles_started++;
       first_beat_cycle.push_back(cycle);
+      lead_pair.delete();
+      lead_first.delete();
     end else if (prof_tuser)
       fail($sformatf("frame %0d beat %0d: prof_tuser high", current.frame, beat));
 
     if (prof_tlast != (beat == PAIRS - 1))
       fail($sformatf("frame %0d beat %0d: prof_tlast is %0b", current.frame, beat, prof_tlast));
     if (current.profile >= 0) begin
-      wanted = expect_mem[current.profile * PAIRS + beat];
-      if (prof_tdata !== wanted)
+      wanted = wanted_beat(beat, either, other);
+      if (prof_tdata !== wanted && !(either && prof_tdata === other))
         fail($sformatf("frame %0d beat %0d: expected %016h, got %016h", current.frame, beat,
                        wanted, prof_tdata));
       beats_checked++;
@@ -330,25 +401,17 @@ module lle_tb;
       beat++;
   endtask
 
-  always @(posedge clk) begin
-    if (!started) begin
-      since_core_reset = 100;
-    end else if (!rst_n) begin
-      if (prof_tvalid)
-        fail("prof_tvalid high while rst_n is low");
-      in_profile = 1'b0;
-      since_core_reset = 0;
-    end else begin
-      if (since_core_reset < 100)
-        since_core_reset++;
-      if (since_core_reset <= 2 && prof_tvalid)
-        fail("prof_tvalid high within 2 cycles after rst_n rises");
-      if (!prof_tready)
-        ready_low_cycles++;
-      if (prof_tvalid && prof_tready)
-        take_beat();
-    end
-  end
+  // The core enters reset on the second or third rising clk edge after rst_n
+  // falls. The ports therefore still show a running core on the first two
+  // edges, and a core in reset from the fourth on. In test mode rst_n acts at
+  // once.
+  function automatic int core_phase();
+    if (test_mode)
+      return rst_n ? CORE_RUNNING : CORE_IN_RESET;
+    if (rst_n || reset_edges <= 2)
+      return CORE_RUNNING;
+    return reset_edges == 3 ? CORE_ENTERING : CORE_IN_RESET;
+  endfunction
 
   // AXI4-Stream hold rule
   logic        offer_pending = 1'b0;
@@ -357,23 +420,64 @@ module lle_tb;
   logic        offer_last;
 
   always @(posedge clk) begin
-    if (started && rst_n && offer_pending)
+    int phase;
+    if (rst_n)
+      reset_edges = 0;
+    else if (reset_edges < 1000)
+      reset_edges++;
+    phase = core_phase();
+
+    // Hold rule. On the third edge the core may have entered reset, which
+    // may clear prof_tvalid but not change a beat that is still offered.
+    if (started && offer_pending && phase != CORE_IN_RESET
+        && !(phase == CORE_ENTERING && !prof_tvalid))
       assert (prof_tvalid && prof_tdata == offer_data && prof_tuser == offer_user
               && prof_tlast == offer_last)
       else
         fail($sformatf("AXI4-Stream hold rule: beat %016h user %0b last %0b became valid %0b %016h user %0b last %0b",
                        offer_data, offer_user, offer_last, prof_tvalid, prof_tdata, prof_tuser,
                        prof_tlast));
-    if (offer_pending && rst_n && !prof_tready)
+    if (offer_pending && phase != CORE_IN_RESET && !prof_tready)
       beats_held++;
-    offer_pending = rst_n && prof_tvalid && !prof_tready;
+    offer_pending = phase != CORE_IN_RESET && prof_tvalid && !prof_tready;
     offer_data    = prof_tdata;
     offer_user    = prof_tuser;
     offer_last    = prof_tlast;
+
+    // Beats
+    if (!started) begin
+      since_core_reset = 100;
+    end else if (phase == CORE_IN_RESET) begin
+      if (prof_tvalid)
+        fail($sformatf("prof_tvalid high %0d clk edges after rst_n fell", reset_edges));
+      in_profile = 1'b0;
+      since_core_reset = 0;
+    end else begin
+      if (phase == CORE_ENTERING)
+        since_core_reset = 0;
+      else if (since_core_reset < 100)
+        since_core_reset++;
+      if (rst_n && since_core_reset <= 2 && prof_tvalid)
+        fail("prof_tvalid high within 2 cycles after rst_n rises");
+      if (!prof_tready)
+        ready_low_cycles++;
+      if (prof_tvalid && prof_tready)
+        take_beat();
+    end
   end
 
-  always @(negedge rst_n)
-    offer_pending = 1'b0;
+  // Outside test mode the core reset also enters on a clk edge, so the
+  // profile stream changes only on rising clk edges.
+  function automatic bit at_clk_rise();
+    real edges;
+    edges = ($realtime - period_ns / 2.0) / period_ns;
+    return edges - $floor(edges + 0.5) < 0.0001 && $floor(edges + 0.5) - edges < 0.0001;
+  endfunction
+
+  always @(prof_tvalid or prof_tdata or prof_tuser or prof_tlast)
+    if (started && !test_mode && !at_clk_rise())
+      fail($sformatf("profile stream changed between clk edges: valid %0b data %016h user %0b last %0b, rst_n %0b",
+                     prof_tvalid, prof_tdata, prof_tuser, prof_tlast, rst_n));
 
   // ==========================================================================
   // Ready driver
@@ -437,7 +541,8 @@ module lle_tb;
 
   function automatic void expect_frame(input int frame, input bit optional = 1'b0);
     if (profile_of[frame] >= 0)
-      expected.push_back('{profile: profile_of[frame], frame: frame, optional: optional});
+      expected.push_back('{profile: profile_of[frame], frame: frame, optional: optional,
+                           alternate: alternate_of[frame]});
   endfunction
 
   // Sends frame f of the case with one fault, leaving pix_valid high after
@@ -507,15 +612,20 @@ module lle_tb;
 
   bit      reg_lock        = 1'b0;
   realtime reg_free_at     = -1.0;
+  realtime core_released   = -1000.0;
   int      reset_events    = 0;
   int      reg_rise_min    = 99;
   int      reg_rise_max    = 0;
   int      reg_fall_min    = 99;
   int      reg_fall_max    = 0;
+  int      window_rise_max = 0;
   int      reg_accesses    = 0;
+  int      reg_bounded     = 0;
   longint  reg_ack_cycle   = 0;
   int      reg_last_rise   = 0;
   int      reg_untimed     = 0;
+  int      lead_pending    = -1;
+  int      ack_beat        = 0;
 
   always @(negedge rst_n)
     reset_events++;
@@ -523,28 +633,60 @@ module lle_tb;
   always @(negedge reg_rst_n)
     reset_events++;
 
+  always @(posedge rst_n)
+    core_released = $realtime;
+
   always @(posedge reg_clk)
     if (started && !reg_rst_n && reg_ack)
       fail("reg_ack high while reg_rst_n is low");
 
+  always @(posedge reg_req)
+    if (lead_pending >= 0) begin
+      lead_pair.push_back(lead_pending);
+      lead_first.push_back(-1);
+      lead_pending = -1;
+    end
+
+  // Beat p of the current profile when reg_ack rises, PAIRS between profiles
+  always @(posedge reg_ack) begin
+    if (started && !reg_req)
+      fail("reg_ack rose while reg_req is low");
+    ack_beat = in_profile ? beat : PAIRS;
+    if (lead_first.size() != 0 && lead_first[lead_first.size() - 1] < 0)
+      lead_first[lead_first.size() - 1] = ack_beat;
+  end
+
   // One four-phase transfer. S is the first reg_clk edge after reg_req rises.
-  // Outside the window, and with no reset during the transfer, reg_ack must
-  // rise 4 to 6 cycles after S and fall 2 or 3 cycles after the edge that
-  // first samples reg_req low.
+  // reg_ack must rise at most REG_ACK_LIMIT reg_clk cycles after S, or
+  // CAL_ACK_LIMIT for the calibration window. A request whose S comes before
+  // the core has left reset and settled waits for it, which adds up to
+  // 3 + SETTLE_CYCLES clk cycles. Transfers during which either reset is low
+  // are not bounded. Outside the window reg_ack must also rise at least 4
+  // cycles after S and fall 2 or 3 cycles after the edge that first samples
+  // reg_req low.
   task automatic reg_access(input bit we, input logic [13:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
-    int  count;
-    int  rise;
-    int  fall;
-    int  resets_before;
-    bit  timed;
+    int      count;
+    int      rise;
+    int      fall;
+    int      resets_before;
+    int      limit;
+    bit      window;
+    bit      bounded;
+    bit      late;
+    realtime settled_at;
     while (reg_lock)
       @(negedge reg_clk);
     reg_lock = 1'b1;
     if ($realtime != reg_free_at)
       @(negedge reg_clk);
     resets_before = reset_events;
-    timed = rst_n && reg_rst_n && addr < ADDR_CAL && reg_untimed == 0;
+    window = addr[13:12] == 2'b01;
+    limit = window ? CAL_ACK_LIMIT : REG_ACK_LIMIT;
+    settled_at = core_released + (3 + SETTLE_CYCLES) * period_ns;
+    if ($realtime + 20.0 < settled_at)
+      limit += int'($ceil((settled_at - $realtime - 20.0) / 40.0));
+    bounded = rst_n && reg_rst_n && reg_untimed == 0;
     if (reg_untimed > 0)
       reg_untimed--;
     reg_we    = we;
@@ -552,9 +694,15 @@ module lle_tb;
     reg_wdata = wdata;
     reg_req   = 1'b1;
     count = 0;
+    late = 1'b0;
     do begin
       @(negedge reg_clk);
       count++;
+      if (bounded && !late && !reg_ack && count - 1 >= limit && resets_before == reset_events) begin
+        late = 1'b1;
+        fail($sformatf("%s of address %04h: no reg_ack within %0d reg_clk cycles of the request edge",
+                       we ? "write" : "read", addr, limit));
+      end
     end while (!reg_ack && count < REG_TIMEOUT);
     if (!reg_ack) begin
       fail($sformatf("no reg_ack for %s of address %04h", we ? "write" : "read", addr));
@@ -577,9 +725,17 @@ module lle_tb;
       finish_run();
     end
     fall = count - 1;
-    if (timed && resets_before == reset_events && rst_n && reg_rst_n) begin
-      if (rise < 4 || rise > 6)
-        fail($sformatf("address %04h: reg_ack rose %0d reg_clk cycles after the request, not 4 to 6",
+    bounded = bounded && resets_before == reset_events && rst_n && reg_rst_n;
+    if (bounded && late)
+      note($sformatf("%s of address %04h: reg_ack rose %0d reg_clk cycles after the request edge",
+                     we ? "write" : "read", addr, rise));
+    if (bounded)
+      reg_bounded++;
+    if (bounded && window && rise > window_rise_max)
+      window_rise_max = rise;
+    if (bounded && !window) begin
+      if (rise < 4)
+        fail($sformatf("address %04h: reg_ack rose %0d reg_clk cycles after the request, not 4 or more",
                        addr, rise));
       if (fall < 2 || fall > 3)
         fail($sformatf("address %04h: reg_ack fell %0d reg_clk cycles after the request, not 2 or 3",
@@ -668,13 +824,12 @@ module lle_tb;
   // Resets
   // ==========================================================================
 
-  // The reset falls between clock edges and is held over four rising edges
-  // of its own clock, the shortest time allowed.
+  // rst_n falls on a falling clk edge and rises RESET_CYCLES cycles later,
+  // the shortest time allowed.
   task automatic core_reset_pulse();
-    #(period_ns * 0.3);
-    rst_n = 1'b0;
-    repeat (4) @(posedge clk);
     @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
@@ -1084,7 +1239,6 @@ module lle_tb;
     int q;
     int j;
     int sample;
-    longint start_cycle;
     longint ack_cycle;
     int start_beat;
     note("run calib: calibration window, CALMODE 1, window accesses during a ranking");
@@ -1127,7 +1281,6 @@ module lle_tb;
           q = (sample * 97 + 31) % PAIRS;
           j = sample % 8;
           sample++;
-          start_cycle = cycle;
           start_beat = beat;
           if (a == 1) begin
             reg_write(ADDR_CAL + 14'(8 * q + j), j < 6 ? cal_word(q, j) : 32'h1234_5678);
@@ -1138,11 +1291,8 @@ module lle_tb;
           end
           if (a == 0) begin
             wait (profiles_done == f + 1);
-            note($sformatf("calib: window read begun at beat %0d, acknowledged after %0d reg_clk cycles, %0d cycles from the last beat",
-                           start_beat, reg_last_rise, ack_cycle - last_beat_cycle[f]));
-            if (ack_cycle + 24 < last_beat_cycle[f])
-              fail($sformatf("calib: window access begun at cycle %0d acknowledged at %0d, before the pass ended (last beat %0d)",
-                             start_cycle, ack_cycle, last_beat_cycle[f]));
+            note($sformatf("calib: window read begun at beat %0d, acknowledged after %0d reg_clk cycles, %0d cycles before the last beat",
+                           start_beat, reg_last_rise, last_beat_cycle[f] - ack_cycle));
           end
         end
       end
@@ -1307,7 +1457,7 @@ module lle_tb;
         @(posedge reg_clk);
         #2.0;
         rst_n = 1'b0;
-        repeat (4) @(posedge clk);
+        #(RESET_CYCLES * period_ns);
         @(negedge clk);
         rst_n = 1'b1;
         sof_after_core_reset(5);
@@ -1426,7 +1576,7 @@ module lle_tb;
     reg_req = 1'b0;
     fork
       begin
-        repeat (4) @(posedge clk);
+        #(RESET_CYCLES * period_ns);
         @(negedge clk);
         rst_n = 1'b1;
       end
@@ -1515,53 +1665,308 @@ module lle_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_calib
+  // ==========================================================================
+
+  // Case reset_calib: frame F is cut by core resets and frame G runs after
+  // each of them. Profiles 0 and 1 are F and G with the loaded table, and
+  // profile 2 is G with the word of the frame 1 write replaced.
+
+  localparam int PASS_POINTS = 8;
+
+  logic [31:0] cal_now [CAL_WORDS];
+  int          sweep_index;
+  logic [31:0] sweep_old;
+  logic [31:0] sweep_new;
+  int          sweep_points;
+  int          sweep_cut;
+
+  // The words of one pair, reserved words included
+  task automatic check_pair(input string what, input int q);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    for (int j = 0; j < 8; j++) begin
+      reg_read(ADDR_CAL + 14'(8 * q + j), data);
+      wanted = j < 6 ? cal_now[6 * q + j] : 32'h0;
+      if (data !== wanted)
+        fail($sformatf("%s: address %04h reads %08h, expected %08h", what, ADDR_CAL + 14'(8 * q + j),
+                       data, wanted));
+    end
+  endtask
+
+  // Every word of the window
+  task automatic check_window(input string what);
+    for (int q = 0; q < PAIRS; q++)
+      check_pair(what, q);
+  endtask
+
+  // After each reset point the pairs in use are read back: the pair that the
+  // pass or the access had in hand, and the written and read pairs. The whole
+  // window is read at the end of each sweep, which keeps the run short.
+  task automatic check_pairs_in_use(input string what, input int pass_pair);
+    check_pair(what, pass_pair);
+    check_pair(what, sweep_index / 6);
+    check_pair(what, 300);
+  endtask
+
+  // rst_n falls now, on a falling clk edge, for the shortest time allowed
+  task automatic reset_now();
+    rst_n = 1'b0;
+    #(RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // CALMODE 1 again after a core reset, then G
+  task automatic frame_after_reset();
+    int profile;
+    case_writes(0, 0, 99);
+    commit();
+    profile = cal_now[sweep_index] === sweep_new ? 2 : 1;
+    expected.push_back('{profile: profile, frame: 1, optional: 1'b0, alternate: -1});
+    send_frame(1, FAULT_NONE, 0, 0, 1'b0);
+    drive_idle(ROW_GAP);
+    wait_drain(4000);
+  endtask
+
+  // One window access whose rst_n falls on the falling clk edge that is
+  // offset + 1 edges after the core request rises, one reg_clk cycle after S.
+  // Returns whether reg_ack had risen by then.
+  task automatic access_across_reset(input bit we, input logic [13:0] addr, input logic [31:0] value,
+                                     input int offset, output logic [31:0] data, output bit acked);
+    fork
+      reg_access(we, addr, value, data);
+      begin
+        wait (reg_req);
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        repeat (offset + 1) @(negedge clk);
+        acked = reg_ack || !reg_req;
+        reset_now();
+      end
+    join
+  endtask
+
+  task automatic run_reset_calib();
+    logic [31:0] data;
+    logic [13:0] sweep_addr;
+    logic [13:0] read_addr;
+    int          read_index;
+    int          cut_beat;
+    bit          acked;
+    string       what;
+    note("run reset_calib: core resets during calibration reads, window writes and window reads");
+    load_case("reset_calib");
+    if (calib_count != CAL_WORDS || profile_count != 2)
+      fail("reset_calib: case has no coefficients or not two frames");
+    for (int w = 0; w < CAL_WORDS; w++)
+      cal_now[w] = calib_mem[w];
+    sweep_addr = ADDR_CAL;
+    for (int k = 0; k < write_count; k++)
+      if (int'(config_mem[k][55:48]) == 1) begin
+        sweep_addr = config_mem[k][45:32];
+        sweep_new  = config_mem[k][31:0];
+      end
+    sweep_index = 6 * int'((sweep_addr - ADDR_CAL) >> 3) + int'(sweep_addr[2:0]);
+    sweep_old = cal_now[sweep_index];
+    read_index = 6 * 300 + 4;
+    read_addr = ADDR_CAL + 14'(8 * 300 + 4);
+
+    // Every word of the window, reserved words with ones
+    for (int q = 0; q < PAIRS; q++)
+      for (int j = 0; j < 8; j++)
+        reg_write(ADDR_CAL + 14'(8 * q + j), j < 6 ? cal_now[6 * q + j] : 32'hFFFF_FFFF);
+    case_writes(0, 0, 99);
+    commit();
+
+    // Resets across the pass of F, k cycles after beat 23 + 61 k left. In odd
+    // points prof_tready is low from the cycle after that beat, so a beat is
+    // held when rst_n falls.
+    for (int k = 0; k < PASS_POINTS; k++) begin
+      cut_beat = 23 + 61 * k;
+      expected.push_back('{profile: 0, frame: 0, optional: 1'b0, alternate: -1});
+      send_frame(0, FAULT_NONE, 0, 0, 1'b0);
+      drive_idle(ROW_GAP);
+      wait (in_profile && beat > cut_beat);
+      if (k % 2 == 1)
+        hold_left = 20;
+      repeat (k) @(posedge clk);
+      @(negedge clk);
+      reset_now();
+      hold_left = 0;
+      what = $sformatf("reset_calib: rst_n %0d cycles after beat %0d of F", k, cut_beat);
+      if (in_profile || expected.size() != 0)
+        fail({what, ": profile not cut"});
+      check_pairs_in_use(what, cut_beat);
+      frame_after_reset();
+    end
+    check_window("reset_calib: after the resets across the pass");
+
+    // Resets across a window write. The sweep ends with the first point at
+    // which reg_ack had risen before rst_n fell.
+    sweep_points = 0;
+    sweep_cut = 0;
+    acked = 1'b0;
+    for (int offset = 0; !acked; offset++) begin
+      access_across_reset(1'b1, sweep_addr, cal_now[sweep_index] === sweep_new ? sweep_old : sweep_new,
+                          offset, data, acked);
+      cal_now[sweep_index] = cal_now[sweep_index] === sweep_new ? sweep_old : sweep_new;
+      what = $sformatf("reset_calib: rst_n %0d cycles into a window write", offset);
+      sweep_points++;
+      if (!acked)
+        sweep_cut++;
+      check_pairs_in_use(what, sweep_index / 6);
+      frame_after_reset();
+    end
+    check_window("reset_calib: after the resets across a window write");
+    note($sformatf("reset_calib: window write swept over %0d points, %0d of them before reg_ack",
+                   sweep_points, sweep_cut));
+
+    // Resets across a window read
+    sweep_points = 0;
+    sweep_cut = 0;
+    acked = 1'b0;
+    for (int offset = 0; !acked; offset++) begin
+      access_across_reset(1'b0, read_addr, 32'h0, offset, data, acked);
+      what = $sformatf("reset_calib: rst_n %0d cycles into a window read", offset);
+      if (data !== cal_now[read_index])
+        fail($sformatf("%s: address %04h reads %08h, expected %08h", what, read_addr, data,
+                       cal_now[read_index]));
+      sweep_points++;
+      if (!acked)
+        sweep_cut++;
+      check_pairs_in_use(what, read_index / 6);
+      frame_after_reset();
+    end
+    check_window("reset_calib: after the resets across a window read");
+    note($sformatf("reset_calib: window read swept over %0d points, %0d of them before reg_ack",
+                   sweep_points, sweep_cut));
+    check_status(32'h0, "reset_calib, end");
+  endtask
+
+  // ==========================================================================
+  // Run: stall_regport
+  // ==========================================================================
+
+  // Case stall_regport: F1's profile is stalled after beat STALL_BEAT while
+  // F2 to F6 arrive and are skipped. The write of frame 7 is made during the
+  // stall, and the writes of frame 9 while F8 streams under random
+  // prof_tready, the first far ahead of the beats on the port and the second
+  // behind them. The last profile of the case is F8 with the frame 9 writes.
+
+  localparam int STALL_BEAT = 40;
+
+  task automatic run_stall_regport();
+    logic [13:0] address [3];
+    logic [31:0] value   [3];
+    int          count;
+    int          stall_first;
+    longint      stall_start;
+    longint      stall_length;
+    longint      low_before;
+    note("run stall_regport: register accesses while the profile stream is stalled or toggling");
+    load_case("stall_regport");
+    if (calib_count != CAL_WORDS || profile_count != 5 || frame_count != 10)
+      fail("stall_regport: case does not have 10 frames, 5 profiles and coefficients");
+    count = 0;
+    for (int k = 0; k < write_count; k++)
+      if (int'(config_mem[k][55:48]) >= 7 && count < 3) begin
+        address[count] = config_mem[k][45:32];
+        value[count]   = config_mem[k][31:0];
+        count++;
+      end
+    if (count != 3)
+      fail("stall_regport: case does not have three window writes");
+
+    for (int q = 0; q < PAIRS; q++)
+      for (int j = 0; j < 6; j++)
+        reg_write(ADDR_CAL + 14'(8 * q + j), calib_mem[6 * q + j]);
+    case_writes(0, 0, 99);
+    commit();
+    alternate_of[8] = profile_count;
+
+    fork
+      send_frames(0, frame_count - 1);
+
+      // The stall, released in the last row of F6, after its first update
+      begin
+        wait (profiles_started == 2);
+        hold_beat = STALL_BEAT;
+        hold_request = 1000000;
+        wait (hold_left > 0);
+        hold_beat = 0;
+        stall_start = cycle;
+        wait (drive_frame == 6 && drive_row == rows - 1);
+        repeat (300) @(posedge clk);
+        hold_left = 0;
+        stall_length = cycle - stall_start;
+        note($sformatf("stall_regport: prof_tready low for %0d cycles after beat %0d of F1", stall_length,
+                       STALL_BEAT));
+        if (stall_length < STALL_CYCLES)
+          fail($sformatf("stall_regport: stall of %0d cycles, less than %0d", stall_length, STALL_CYCLES));
+      end
+
+      // Host during the stall
+      begin
+        wait (drive_frame == 2 && drive_row >= 1);
+        if (hold_left == 0)
+          fail("stall_regport: prof_tready not low in frame 2");
+        reg_check(ADDR_STATUS, 32'h0, "stall_regport: STATUS before the first skipped frame");
+        wait (drive_frame == 3 && drive_row >= 1);
+        reg_check(ADDR_STATUS, OVERFLOW, "stall_regport: STATUS after the first skipped frame");
+        stall_first = beat;
+        reg_write(address[0], value[0]);
+        if (ack_beat != stall_first)
+          fail($sformatf("stall_regport: beat %0d on the port at reg_ack, not %0d", ack_beat, stall_first));
+        reg_check(address[0], value[0], "stall_regport: window word written in the stall");
+        if (hold_left == 0)
+          fail("stall_regport: the stall ended before the window accesses");
+      end
+
+      // Window writes while F8 streams
+      begin
+        wait (profiles_started == 4);
+        ready_stall_pct = 50;
+        ready_random = 1'b1;
+        low_before = ready_low_cycles;
+        wait (beat >= 60);
+        for (int k = 1; k < 3; k++) begin
+          lead_pending = int'((address[k] - ADDR_CAL) >> 3);
+          reg_write(address[k], value[k]);
+          note($sformatf("stall_regport: write of address %04h acknowledged %0d reg_clk cycles after the request edge, beat %0d first on the port",
+                         address[k], reg_last_rise, ack_beat));
+        end
+        for (int k = 1; k < 3; k++)
+          reg_check(address[k], value[k], "stall_regport: window word written while the stream toggles");
+        wait (profiles_done == 4);
+        ready_random = 1'b0;
+        if (ready_low_cycles == low_before)
+          fail("stall_regport: prof_tready never low during F8");
+        if (lead_pair.size() != 2 || lead_first[0] < 0 || lead_first[0] >= PAIRS || lead_first[1] < 0
+            || lead_first[1] >= PAIRS)
+          fail("stall_regport: the writes in F8 were not both acknowledged during its profile");
+        else if (leads_applied != 1)
+          fail($sformatf("stall_regport: write of pair %0d acknowledged with beat %0d first, the rule did not require the new word",
+                         lead_pair[0], lead_first[0]));
+      end
+    join
+    wait_drain(8000);
+    check_status(OVERFLOW, "stall_regport: after the stall");
+    check_status(32'h0, "stall_regport: OVERFLOW cleared");
+    check_profiles_register(profile_count, "stall_regport");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
-  task automatic finish_run();
-    if (in_profile)
-      fail($sformatf("run ended inside a profile (beat %0d)", beat));
-    if (expected.size() != 0)
-      fail($sformatf("run ended with %0d profiles expected", expected.size()));
-    $display("FIGURE cycles %0d", cycle);
-    note($sformatf("%0d profiles, %0d beats checked, %0d register accesses, %0d errors",
-                   profiles_done, beats_checked, reg_accesses, errors));
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  initial begin
-    int     seed;
-    longint limit_us;
-    $timeformat(-9, 1, " ns", 0);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-
-    case (test_name)
-      "rows1024":               limit_us = 12000;
-      "calib":                  limit_us = 4000;
-      "markers", "overflow":    limit_us = 3000;
-      default:                  limit_us = 2000;
-    endcase
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));
-        finish_run();
-      end
-    join_none
-
-    // Power-on reset of both domains. The resets fall at 1 ns, so that the
-    // asynchronous resets act before the first clock edge.
-    #1.0;
+  // Power-on reset of both domains. At the start of a simulation the resets
+  // fall at 1 ns, so that the asynchronous resets act before the first clock
+  // edge.
+  task automatic power_on_reset();
+    started = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    reg_req = 1'b0;
     repeat (6) @(posedge reg_clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -1570,22 +1975,131 @@ module lle_tb;
     repeat (4) @(posedge reg_clk);
     repeat (600) @(posedge clk);
     started = 1'b1;
+  endtask
 
-    case (test_name)
-      "workload":    run_workload();
-      "stalls":      run_stalls();
-      "overflow":    run_overflow();
-      "registers":   run_registers();
-      "config":      run_config();
-      "calib":       run_calib();
-      "rows8":       run_rows("rows8");
-      "rows1024":    run_rows("rows1024");
-      "markers":     run_markers();
-      "core_reset":  run_core_reset();
-      "reg_reset":   run_reg_reset();
-      "both_resets": run_both_resets();
-      default:       fail({"unknown test ", test_name});
+  // Between two runs of one simulation
+  task automatic restart();
+    ready_random = 1'b0;
+    ready_stall_pct = 30;
+    valid_gap_pct = 0;
+    hold_request = 0;
+    hold_beat = 0;
+    hold_left = 0;
+    test_mode = 1'b0;
+    drive_idle(1);
+    power_on_reset();
+    expected.delete();
+    in_profile = 1'b0;
+    beat = 0;
+    profiles_started = 0;
+    profiles_done = 0;
+    stall_profile = -1;
+    stall_spent = 0;
+    burst_left = 0;
+    first_beat_cycle.delete();
+    last_beat_cycle.delete();
+    lead_pair.delete();
+    lead_first.delete();
+    lead_pending = -1;
+    leads_applied = 0;
+    foreach (eof_cycle[f]) begin
+      eof_cycle[f] = 0;
+      eof_ready_low[f] = 0;
+      sof_cycle[f] = 0;
+      alternate_of[f] = -1;
+    end
+    drive_frame = -1;
+    drive_row = 0;
+    reg_free_at = -1.0;
+    reg_untimed = 0;
+    points_old = 0;
+    points_new = 0;
+  endtask
+
+  task automatic end_of_run(input string name);
+    if (in_profile)
+      fail($sformatf("run %s ended inside a profile (beat %0d)", name, beat));
+    if (expected.size() != 0)
+      fail($sformatf("run %s ended with %0d profiles expected", name, expected.size()));
+  endtask
+
+  task automatic finish_run();
+    end_of_run(test_name);
+    $display("FIGURE cycles %0d", cycle);
+    note($sformatf("%0d profiles, %0d beats checked, %0d register accesses (%0d bounded, window up to %0d reg_clk cycles), %0d errors",
+                   profiles_done, beats_checked, reg_accesses, reg_bounded, window_rise_max, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic longint run_limit_us(input string name);
+    case (name)
+      "reset_calib":            return 120000;
+      "rows1024":               return 12000;
+      "calib", "stall_regport": return 4000;
+      "markers", "overflow":    return 3000;
+      default:                  return 2000;
     endcase
+  endfunction
+
+  task automatic run_one(input string name);
+    case (name)
+      "workload":      run_workload();
+      "stalls":        run_stalls();
+      "overflow":      run_overflow();
+      "registers":     run_registers();
+      "config":        run_config();
+      "calib":         run_calib();
+      "rows8":         run_rows("rows8");
+      "rows1024":      run_rows("rows1024");
+      "markers":       run_markers();
+      "core_reset":    run_core_reset();
+      "reg_reset":     run_reg_reset();
+      "both_resets":   run_both_resets();
+      "reset_calib":   run_reset_calib();
+      "stall_regport": run_stall_regport();
+      default:         fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // +test=NAME, or several names separated by commas, which run one after
+  // the other, each from a power-on reset
+  initial begin
+    int     seed;
+    longint limit_us;
+    string  runs [$];
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    split_runs(test_name, runs);
+
+    limit_us = 0;
+    foreach (runs[k])
+      limit_us += run_limit_us(runs[k]);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    #1.0;
+    foreach (runs[k]) begin
+      if (k == 0)
+        power_on_reset();
+      else
+        restart();
+      run_one(runs[k]);
+      if (k < runs.size() - 1)
+        end_of_run(runs[k]);
+    end
     finish_run();
   end
 
