@@ -71,13 +71,25 @@ DR-15  medium    Shadow writes after a commit give a frame half   Any shadow wri
 DR-16  medium    A reset of one domain clears the crossing        Payload registers have no reset and stay         Bench run reg_reset (70 points of a write, 24 of
                  payload while the other side samples it          unchanged until the other side has seen the      a read): passes
                                                                   request or completion fall
+DR-17  high      rst_n falling just after a clk edge clears the   The core reset asserts and releases on clk       check_sram_inputs.py: 23 registers fail on R08,
+                 SRAM enable registers asynchronously inside      edges; the memory enables have a synchronous     none on R12; reset_paths.tcl on R11: reset to
+                 the macros' 0.85 to 1.05 ns hold window, which   clear and no register that reaches an SRAM       enable +2.986/+1.737 ns, enable to SRAM
+                 no timing check sees, during a calibration       input has an asynchronous one; calibration       +4.559/+0.493 ns (setup/hold, slow); bench run
+                 read or window write; the calibration table      words are kept, and an interrupted window write  reset_calib: fails on the old RTL (54 errors),
+                 is neither reloaded nor declared lost            is done whole or again after the reset           passes
+                                                                  (interface 6, 6.1); minimum rst_n 4 cycles
+DR-18  high      With prof_tready low from the first beats of a   A window access takes the SRAM port in any       Bench run stall_regport (prof_tready low for
+                 profile, a calibration-window access waits       cycle without a beat; the pass keeps its pair    over 20,000 cycles, OVERFLOW read, window word
+                 for the pass, reg_ack never rises and every      in its own counter; every access completes       written and read back, profile bit-exact
+                 other register, OVERFLOW too, is unreachable     within 110 reg_clk cycles (interface 4.4, 5)     after): fails on the old RTL (ack after 3,525
+                                                                                                                   cycles), passes
 DR-19  medium    Candidate bank 0's pin edge runs along the west  Channels beside a macro's end are 80 um wide     R10 global route: no overflow (R09: 30 tracks
                  end of bank 1 in a 40 um channel, the only way   where a pin edge runs along it (candidate banks  over the adjusted capacity on 21 edges, 19 of
                  out for its 110 connected pins there, against    0 and 1, row buffer 5 and calibration bank 2)    them in that channel); setup +0.516 ns
                  about 100 usable tracks
-DR-20  low       The plan gave 6.4 to 6.7 ns of SRAM read access; Plan section 4 states 6.8 to 7.0 ns and the     Stage reports sram_read.rpt of every run
-                 the placed 512x32 reads in up to 7.0 ns, which   0.43 ns left for the wire
-                 leaves 0.43 ns, not 0.73
+DR-20  low       The plan gave 6.4 to 6.7 ns of SRAM read         Plan section 4 states 6.8 to 7.0 ns and the      Stage reports sram_read.rpt of every run
+                 access; the placed 512x32 reads in up to 7.0     0.43 ns left for the wire
+                 ns, which leaves 0.43 ns, not 0.73
 DR-21  low       The TopMetal1 strap offset was the first that    The offset is the middle of the working range    Floorplan of R10 (offset 28.06 um); sign-off
                  reaches every turned macro's supply pins, 0.01   (15.53 to 40.58 um)                              macros and grid checks on the final layout
                  um inside the working range

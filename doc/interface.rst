@@ -109,38 +109,38 @@ does not define read 0 and ignore writes. Addresses that are not listed read
 The register map is listed below. Configuration registers (type SH) are
 shadow registers: a write changes the shadow set, and a read returns it.
 
-======== ============ ==== ======= ============================================
-Address  Name         Type Reset   Bits and function
-======== ============ ==== ======= ============================================
+======== ============ ==== ======== ============================================
+Address  Name         Type Reset    Bits and function
+======== ============ ==== ======== ============================================
 0x0000   ID           RO   4C4C4501 Block identifier
-0x0001   STATUS       W1C  0       [0] LINE_ERR, [1] MARKER_ERR, [2] OVERFLOW,
-                                   sticky, cleared by writing 1; [3] ARMED
-                                   (read only)
-0x0002   COMMIT       WO   0       [0] 1 arms the shadow set, reads 0
-0x0003   PROFILES     RO   0       Profiles sent, wraps at 2^32
-0x0010   KG0          SH   545     [11:0] G0, s12.11
-0x0011   KG1          SH   436     [11:0] G1
-0x0012   KG2          SH   224     [11:0] G2
-0x0013   KG3          SH   74      [11:0] G3
-0x0015   KD1          SH   194     [11:0] D1
-0x0016   KD2          SH   199     [11:0] D2
-0x0017   KD3          SH   98      [11:0] D3
-0x0018   KE0          SH   0xF0E   [11:0] E0 (-242)
-0x0019   KE1          SH   0xF94   [11:0] E1 (-108)
-0x001A   KE2          SH   77      [11:0] E2
-0x001B   KE3          SH   98      [11:0] E3
-0x0020   THRESHOLD    SH   64      [15:0] lambda threshold, u16.4
-0x0021   WS           SH   4       [7:0] strength weight
-0x0022   WP           SH   1       [7:0] previous-profile weight
-0x0023   WJ           SH   2       [7:0] jump weight
-0x0024   CAPP         SH   256     [9:0] previous-profile distance cap, 1/32 px
-0x0025   CAPJ         SH   256     [9:0] jump distance cap, 1/32 px
-0x0026   MINSCORE     SH   0       [20:0] minimum score, s21
-0x0027   CALMODE      SH   0       [0] 1 applies the calibration polynomials
-0x1000   CAL window   RW   none    Calibration coefficients, see 4.4
+0x0001   STATUS       W1C  0        [0] LINE_ERR, [1] MARKER_ERR, [2] OVERFLOW,
+                                    sticky, cleared by writing 1; [3] ARMED
+                                    (read only)
+0x0002   COMMIT       WO   0        [0] 1 arms the shadow set, reads 0
+0x0003   PROFILES     RO   0        Profiles sent, wraps at 2^32
+0x0010   KG0          SH   545      [11:0] G0, s12.11
+0x0011   KG1          SH   436      [11:0] G1
+0x0012   KG2          SH   224      [11:0] G2
+0x0013   KG3          SH   74       [11:0] G3
+0x0015   KD1          SH   194      [11:0] D1
+0x0016   KD2          SH   199      [11:0] D2
+0x0017   KD3          SH   98       [11:0] D3
+0x0018   KE0          SH   0xF0E    [11:0] E0 (-242)
+0x0019   KE1          SH   0xF94    [11:0] E1 (-108)
+0x001A   KE2          SH   77       [11:0] E2
+0x001B   KE3          SH   98       [11:0] E3
+0x0020   THRESHOLD    SH   64       [15:0] lambda threshold, u16.4
+0x0021   WS           SH   4        [7:0] strength weight
+0x0022   WP           SH   1        [7:0] previous-profile weight
+0x0023   WJ           SH   2        [7:0] jump weight
+0x0024   CAPP         SH   256      [9:0] previous-profile distance cap, 1/32 px
+0x0025   CAPJ         SH   256      [9:0] jump distance cap, 1/32 px
+0x0026   MINSCORE     SH   0        [20:0] minimum score, s21
+0x0027   CALMODE      SH   0        [0] 1 applies the calibration polynomials
+0x1000   CAL window   RW   none     Calibration coefficients, see 4.4
 to
 0x1FFF
-======== ============ ==== ======= ============================================
+======== ============ ==== ======== ============================================
 
 4.3 Shadow set and commit
 -------------------------

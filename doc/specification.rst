@@ -125,13 +125,13 @@ give a candidate. The others (the border) never do.
 
 The kernels are programmed as half kernels, each coefficient s12.11:
 
-============ =============== ============ ====================================
-Kernel       Coefficients    Symmetry     Default (sigma = 1.5)
-============ =============== ============ ====================================
-G (smooth)   G0, G1, G2, G3  symmetric    545, 436, 224, 74
+============ =============== ============= ====================================
+Kernel       Coefficients    Symmetry      Default (sigma = 1.5)
+============ =============== ============= ====================================
+G (smooth)   G0, G1, G2, G3  symmetric     545, 436, 224, 74
 D (first)    D1, D2, D3      antisymmetric 194, 199, 98
-E (second)   E0, E1, E2, E3  symmetric    -242, -108, 77, 98
-============ =============== ============ ====================================
+E (second)   E0, E1, E2, E3  symmetric     -242, -108, 77, 98
+============ =============== ============= ====================================
 
 The defaults are G(k), -G'(k) and G''(k) of a Gaussian of sigma 1.5 pixel,
 times 2,048 and rounded. The filters are correlations, so D gives a positive

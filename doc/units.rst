@@ -121,21 +121,21 @@ whether or not it sent any window.
 its latency in every cycle. The top passes {win_abort, win_first, win_last,
 win_pair} through the tag of lane 0.
 
-============== ===== ==========================================================
-Signal         Width Meaning
-============== ===== ==========================================================
-in_valid       1     Window valid
-in_tag         TAG_W Carried unchanged
-in_column      10    x = 2q + lane, for the border mask
-in_row         10    Centre row y
-in_gx .. in_gyy 16   Filter outputs
-threshold      16    THRESHOLD of the active set
-out_valid      1     in_valid after the latency
-out_tag        TAG_W in_tag after the latency
-out_hit        1     The pixel gives a candidate
-out_strength   9     Strength, 1 to 511 when out_hit
-out_row        15    Candidate row, u15.5, when out_hit
-============== ===== ==========================================================
+=============== ===== ==========================================================
+Signal          Width Meaning
+=============== ===== ==========================================================
+in_valid        1     Window valid
+in_tag          TAG_W Carried unchanged
+in_column       10    x = 2q + lane, for the border mask
+in_row          10    Centre row y
+in_gx .. in_gyy 16    Filter outputs
+threshold       16    THRESHOLD of the active set
+out_valid       1     in_valid after the latency
+out_tag         TAG_W in_tag after the latency
+out_hit         1     The pixel gives a candidate
+out_strength    9     Strength, 1 to 511 when out_hit
+out_row         15    Candidate row, u15.5, when out_hit
+=============== ===== ==========================================================
 
 3.3 Candidate table to ranking
 ------------------------------

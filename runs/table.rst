@@ -13,7 +13,12 @@ later stages on extracted parasitics). Area is the standard-cell area in
 um2, utilization is (cells + macros) / core. R01 to R05 ran on the working
 tree between commits 0dbe2e1 and a35a32c; R06 is the flow of commit a35a32c,
 whose final database was signed off by R07, and R08 the flow of commit
-bbcc966 after R07's fixes.
+bbcc966 after R07's fixes. R09 and R10 laid out the netlist of commit
+a2b7808 in the new SRAM arrangement (R09 with 40 um channels, R10 with the
+80 um channels of commit 7d39d7d). R11 and R12 are the flow of the RTL
+frozen at commit 579315d with the fitted wire RC: R11 with the first,
+single-constant table (commit f13a7a7), R12 with the table that counts
+neighbours (commit ecf5545); R12's final layout is the one signed off.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -32,9 +37,29 @@ R06    grt        +0.486 0        +0.204   +0.100   0        --       --      1,
 R06    route      +0.540 0        +0.176   +0.050   0        0        --      1,741,499 0.569
 R06    eco, final +0.541 0        +0.342   +0.140   0        0        --      1,753,267 0.571
 R08    eco, final +0.502 0        +0.338   +0.137   0        0        --      1,757,011 0.565
+R09    place      +0.152 0        -0.624   -0.252   --       --       --      1,685,088 0.607
+R09    cts        +0.280 0        +0.237   +0.100   --       --       --      1,729,386 0.615
+R09    grt        +0.303 0        +0.225   +0.100   30       --       --      1,736,176 0.617
+R09    eco, final +0.340 0        +0.226   +0.101   --       0        --      1,746,603 0.618
+R10    place      +0.175 0        -0.625   -0.252   --       --       --      1,683,545 0.606
+R10    cts        +0.479 0        +0.200   +0.100   --       --       --      1,731,261 0.615
+R10    grt        +0.516 0        +0.202   +0.098   0        --       --      1,738,406 0.616
+R11    synthesis  -1.458 -687.97  --       --       --       --       105,031 1,438,352 --
+R11    place      +0.186 0        -0.618   -0.249   --       --       --      1,680,978 0.606
+R11    cts        +0.416 0        +0.225   +0.100   --       --       --      1,728,788 0.615
+R11    grt        +0.431 0        +0.213   +0.099   0        --       --      1,733,616 0.616
+R11    route      +0.462 0        +0.099   +0.041   --       0        --      1,733,790 0.616
+R11    eco, final +0.461 0        +0.272   +0.115   --       0        --      1,747,481 0.619
+R12    place      +0.169 0        -0.621   -0.250   --       --       --      1,682,148 0.607
+R12    cts        +0.258 0        +0.214   +0.095   --       --       --      1,727,683 0.615
+R12    grt        +0.278 0        +0.213   +0.096   1        --       --      1,732,471 0.616
+R12    route      +0.294 0        +0.136   +0.057   --       0        --      1,732,661 0.616
+R12    eco, final +0.295 0        +0.304   +0.128   --       0        --      1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
-R01 is synthesis before any repair, with ideal clocks and fan-out wires.
+R01 and R11's synthesis rows are before any repair, with ideal clocks and
+fan-out wires. Overflow is in tracks over the global router's adjusted
+capacity; every such edge still had free tracks.
 The R03 first tree is the tree of buf_4 and buf_8 with no skew bound (4.5 ns
 of insertion), which R03 replaced. R04 took the SRAM views from the
 platform, whose 512x64 Liberty gave 192 false capacitance violations; R06
