@@ -10,7 +10,7 @@ RC_THREADS  = 4
 # The fitted table feeds the set-RC file of the tech folder, which every
 # layout stage reads
 TECH_INPUTS     += flow/rc_table.json
-LAYOUT_SETTINGS += $(BUILD)/tech/rc.tcl
+LAYOUT_SETTINGS += $(BUILD)/tech/rc.tcl flow/stage_margins.json
 
 .PHONY: correlation rc-fit stage-margins check-stage-margins
 
