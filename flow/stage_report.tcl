@@ -169,14 +169,17 @@ puts $figures [format "setup_tns %.3f" [total_negative_slack -max -corner slow]]
 # Placement, clock tree and global route read too well or too badly against
 # the extracted final layout; the stage's margin turns its WNS into the
 # final slack it predicts, and the flow stops at a stage that predicts a miss.
-package require json
-set margins [dict get [json::json2dict [read [open [file join [file dirname [info script]] stage_margins.json]]]] margins_ns]
-if {[dict exists $margins $stage]} {
-    set predicted [expr {[worst_slack -max -corner slow] - [dict get $margins $stage]}]
+set file [open [file join [file dirname [info script]] stage_margins.json]]
+set text [read $file]
+close $file
+if {![regexp {"margins_ns": *\{([^\}]*)\}} $text -> margins]} {
+    fail "stage_margins.json has no margins_ns"
+} elseif {[regexp "\"$stage\": *(-?\[0-9.\]+)" $margins -> margin]} {
+    set predicted [expr {[worst_slack -max -corner slow] - $margin}]
     puts $figures [format "setup_wns_predicted %.3f" $predicted]
     if {$predicted < 0} {
         fail [format "stage %s predicts a final setup WNS of %.3f ns with its margin of %.3f ns" \
-            $stage $predicted [dict get $margins $stage]]
+            $stage $predicted $margin]
     }
 }
 puts $figures [format "hold_wns_slow %.3f" [worst_slack -min -corner slow]]
