@@ -9,76 +9,124 @@ Gypsophila-LLE Integration Notes
 1. Views
 ========
 
-The block is delivered as one hardened level, ``lle``. The views below are
-built by ``make final`` from a clean checkout.
+The block is delivered as one hardened level, ``lle``. ``make views``
+builds every view from the final database into ``build/flow/views/``, and
+``make check-views`` checks them. GDS, netlist and SPEF are never committed.
 
-============== =========================================== ====================
-View           File                                        Status
-============== =========================================== ====================
-GDS            ``build/flow/final/lle.gds``                built
-Netlist        ``build/flow/final/lle.v``                  built
-Constraints    ``constraints/lle_func.sdc``,               committed
-               ``constraints/lle_shift.sdc``
-LEF abstract   none yet                                    open
-Liberty        none yet (one view per corner is planned)   open
-SPEF           extracted by the sign-off run only          open
-============== =========================================== ====================
+============== ============================== =====================================
+View           File                           Contents
+============== ============================== =====================================
+GDS            ``lle.gds``                    Final layout with the SRAM cells
+                                              merged, pins labelled
+Netlist        ``lle.v``                      Final netlist with scan and clock
+                                              tree
+LEF abstract   ``lle.lef``                    Outline, pins, obstructions of
+                                              Metal1 to TopMetal1
+Liberty        ``lle_MODE_CORNER.lib``        Timing model of ``func`` and
+                                              ``shift`` at slow, typ and fast
+SPEF           ``lle_CORNER.spef``            OpenRCX extraction with the kit's
+                                              rules, slow and fast capacitance
+                                              scaled by 1.12 and 0.88
+SDC            ``lle_MODE.sdc``               Constraints of each mode as the
+                                              chip top reads them
+============== ============================== =====================================
+
+Each Liberty model is written in a session of its own with only its corner
+loaded, from constraints without port driving cells, so that the fast model
+carries fast clock-to-output times and no driver is counted into the arcs.
+The checks hold the LEF's pins, sides and layers to the DEF, every port to
+an arc or a constant of the mode, and the slow model's setup and
+clock-to-output to the flat timing of the final layout within 20 ps.
 
 2. Outline and pins
 ===================
 
-The die is 3,005.28 x 2,003.40 um (6.02 mm2). The pixel pins, ``clk`` and
-``rst_n`` lie at the centre of the north edge, in the gap between the third
-and fourth row-buffer SRAMs. The profile stream is on the east edge, the
-register port on the west edge and the test pins on the south edge. Signals
-use Metal1 to Metal5 only.
+The die is 2,869.44 x 1,912.68 um (5.488 mm2, aspect 1.500) with the core
+inset by 10.08 um east and west and 11.34 um north and south (run R12). The
+pin regions are listed below, in um along the edge from the south-west
+corner.
+
+============ ====== ==================== =========== ======================
+Interface    Edge   Range (um)           Layer       Ports
+============ ====== ==================== =========== ======================
+Pixel        north  1,299 to 1,363       Metal2      ``pix_*``, ``rst_n``
+Clock        north  at 1,331             Metal2      ``clk``
+Profile      east   213 to 315           Metal3      ``prof_*``
+Register     west   1,463 to 1,628       Metal3      ``reg_*``
+Test         south  1,695 to 2,065       Metal2      ``test_mode``,
+                                                     ``scan_en``, ``scan_*``
+============ ====== ==================== =========== ======================
+
+Signals use Metal1 to Metal5 only. TopMetal1 carries the block's supply
+straps, and TopMetal2 is left to the chip.
 
 3. Clock
 ========
 
-The block's own insertion delay of ``clk`` on the final layout is given
-below, measured by ``make check-clock`` over every flip-flop and SRAM clock
-pin (run R08).
+The block's own insertion delay and skew of ``clk`` on the final layout
+are listed below, measured by ``make check-clock`` over every flip-flop and
+SRAM clock pin (run R12). The SRAM clock pins lead their registers by 0.20
+to 0.27 ns at the slow corner, by design.
 
-======== ============= ========
-Corner   Insertion     Skew
-======== ============= ========
-slow     2.421 ns      0.363 ns
-fast     1.043 ns      0.144 ns
-======== ============= ========
+======== ============= ========== ===============================
+Corner   Insertion     Skew       Mean arrival at the registers
+======== ============= ========== ===============================
+slow     2.369 ns      0.337 ns   2.293 ns
+fast     1.081 ns      0.166 ns   1.038 ns
+======== ============= ========== ===============================
 
 The readout and the packetizer are balanced to 3.0 ns of insertion on
-system-synchronous links, so the chip pads the block's clock pin by the
-difference (about 0.58 ns at the slow corner). The port budgets of the
-specification count from the mean clock arrival at the block's own
-registers. ``reg_clk`` has about 1.3 ns of insertion, and no budget
-applies to it because the register port is a four-phase handshake.
+system-synchronous links. The chip pads the block's clock pin so that the
+block's mean register arrival plus the pad equals 3.0 ns at the slow corner,
+which is 0.71 ns with these figures, and the port budgets of the
+specification count from that mean arrival. The timing models carry the
+block's own latency, so the chip's tree can be balanced against them. The
+own checks do not measure the insertion of ``reg_clk``; the register port
+is a four-phase handshake, and no budget applies to its clock.
 
 4. Supply
 =========
 
 The block's supply pins are TopMetal1 straps, 4 um wide at a pitch of
-75.6 um, running north to south. TopMetal2 belongs to the chip. The IR-drop
-figures of the sign-off run assume that the chip's TopMetal2 straps run east
-to west in VDD and VSS pairs every 150 um, VDD at y = 40 um and VSS at
+75.6 um, running north to south, VSS and VDD in each pitch. The sign-off
+run's static IR drop assumes that the chip's TopMetal2 straps run east to
+west in VDD and VSS pairs every 150 um, VDD at y = 40 um and VSS at
 y = 115 um from the block's origin, and feed the block where they cross its
-straps (560 VDD and 520 VSS points in run R08). If the chip's straps differ, ``make
-draft`` regenerates the feed points from the final DEF. The locked limit of
-3% static drop per rail is the block's own share, and the chip's drop above
-TopMetal1 adds to it.
+straps (496 VDD and 457 VSS points on R12). If the chip's straps differ,
+``make draft`` regenerates the feed points from the final DEF. The
+specification allows 3% of static drop per rail in all. The block takes its
+own drop below TopMetal1, which the README gives, and the chip's drop above
+TopMetal1 adds to it, so the chip has the rest of the 3%.
 
-5. Resets, test and register port
-=================================
+5. Resets
+=========
 
-Both resets are asynchronous and active low, and each is released inside
-the block through its own two-flop synchronizer (interface, section 6).
-``test_mode`` and ``scan_en`` are static in each mode and must be driven
-low in functional operation. The 16 scan chains are ``scan_in[k]`` to
-``scan_out[k]``: chains 0 to 14 run on ``clk`` with 747 or 748 flip-flops
-each, and chain 15 runs on ``reg_clk`` with 86. Shift runs at 40 ns on both
-clocks.
+The core reset ``rst_n`` is sampled by a two-flop synchronizer of ``clk``
+for both edges, and the register-port reset ``reg_rst_n`` is asserted
+asynchronously and released through a synchronizer of ``reg_clk``
+(interface section 6). Each must be held low for at least 4 cycles of its
+own clock, with that clock running. The two may be asserted and released in
+any order, and either alone. A core reset keeps the calibration
+coefficients and clears the candidate table with a sweep of 512 cycles
+after it ends; a frame may start in the first cycle after it.
+
+6. Test and register port
+=========================
+
+``test_mode`` and ``scan_en`` are static in each mode and must be low in
+functional operation. The 16 scan chains run from ``scan_in[k]`` to
+``scan_out[k]``: chains 0 to 14 on ``clk`` with 747 or 748 flip-flops each
+and chain 15 on ``reg_clk`` with 86 (run R12). Shift runs at 25 MHz (40 ns)
+on both clocks, and ``make scan-sim`` flushes every chain in simulation of
+the final netlist. In test mode both reset synchronizers are bypassed. The
+SRAMs are not tested by the block: their BIST pins are tied inactive and
+their enables are held off while ``scan_en`` is high, so a memory test
+needs the chip's own means.
 
 The register port needs no relation between ``reg_clk`` and ``clk``. The
-host must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while
+host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while
 ``reg_req`` is high, and may raise a new request only after ``reg_ack`` has
-fallen.
+fallen. Every access raises ``reg_ack`` within 110 ``reg_clk`` cycles of
+the first edge that samples ``reg_req`` high at the nominal clocks, and
+within 5 outside the calibration window (interface section 5). Inputs are
+budgeted 18 ns and outputs 18 ns of the 40 ns ``reg_clk`` period.
