@@ -226,6 +226,12 @@ final: $(BUILD)/final/stage.ok
 CHECKS = $(BUILD)/checks
 FINAL  = $(BUILD)/final
 
+# Hand-off views of the final layout and their checks
+include flow/views.mk
+
+# Wire RC fitted to extraction, and the stage margins
+include flow/correlation.mk
+
 check-floorplan: $(BUILD)/place/stage.ok
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/lle.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan
@@ -296,11 +302,6 @@ check-pending: $(FINAL)/stage.ok
 
 SIGNOFF_CONFIG ?= signoff/lle.toml
 
-# Hand-off views of the final layout and their checks
-include flow/views.mk
-
-# Wire RC fitted to extraction, and the stage margins
-include flow/correlation.mk
 
 early: $(BUILD)/place/stage.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/lle.def
