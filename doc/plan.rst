@@ -74,8 +74,11 @@ asynchronous reset inputs, are bounded by ``set_max_delay
 -ignore_clock_latency`` of 8.0 ns, one core period, with the hold check
 removed.
 
-Each reset is asserted asynchronously and released through ``lle_rst_sync``
-in its own domain. In test mode the synchronizer is bypassed.
+The core reset is asserted and released through ``lle_rst_sync`` on
+``clk`` edges, so that every SRAM input changes only on a clock edge around
+a reset (review case DR-17). The register-port reset is asserted
+asynchronously and released through ``lle_rst_sync`` on ``reg_clk``. In
+test mode both synchronizers are bypassed.
 
 3. Test
 =======
@@ -240,3 +243,51 @@ first six rows and one pair, 512 + 6 x 512 + about 60 cycles after the
 previous frame's last pair. The ranking needs about 590 of these cycles, so
 ``prof_tready`` can be low for about 3,070 cycles before the next frame must
 be skipped.
+
+7. Wire parasitics and stage margins
+====================================
+
+7.1 Wire RC
+-----------
+
+The flow's placement, clock tree and global route estimate wire parasitics
+from a table fitted to OpenRCX extraction of a routed layout (run R08), not
+from the platform's values, whose wire resistance is 1.4 to 5.8 times the
+extracted one. ``scripts/rc_fit.py`` fits each net's extracted capacitance,
+at the slow corner (the kit's nominal rules times 1.12, as sign-off takes
+them), by non-negative least squares to its routed length per layer, split
+into length with no same-layer neighbour and length beside another net's
+wire one and two tracks away. Resistance per um comes from the same fit of
+wire resistance, and via resistance from the cuts. The flow takes each
+layer's mean at the layout's average neighbour run, and the signal and clock
+wire values are the length-weighted means over the layers that each uses.
+The fit leaves out via and pin capacitance, wires of the same net running
+alongside, and coupling as a separate element, which is folded into ground
+capacitance. Metal1 and TopMetal1 carry no routed signal and keep the
+platform's values. ``make correlation`` holds the estimate from the final
+routed wires to extraction: aggregate capacitance within 5%, 90% of the
+nets over 200 um within 10%, and the 200 worst setup endpoints within
+150 ps (record ``r12_correlation.rst``).
+
+7.2 Stage margins
+-----------------
+
+Placement, clock tree and global route each predict the final setup WNS as
+their own WNS less a margin. ``scripts/stage_margins.py`` takes the margin
+of each stage as the middle of the range in which every run's prediction
+lies at or below its extracted WNS by at most 0.15 ns, from runs R11 and
+R12. The margins apply to WNS alone, because the stage reports keep only a
+few paths, and repair, hold buffers and the ECO change the endpoints
+between the stages. Placement reads pessimistically (margin -0.124 ns), the
+clock tree and global route slightly optimistically (+0.036 and +0.053 ns).
+The stage report writes each prediction, and the flow stops at a stage that
+predicts a miss. ``make check-stage-margins`` checks the margins on a run's
+own stage reports against its extracted WNS.
+
+7.3 Flow set-up for later blocks
+--------------------------------
+
+``make flow-setup`` writes the set-up that later blocks receive into
+``build/flow/setup/``: the cell lists of the technology set-up (delay and
+weak cells kept out, scan flops, clock buffers, inverter and gate), the
+wire RC table, the stage margins and the correlation record.
