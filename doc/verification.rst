@@ -144,6 +144,9 @@ bench check on commit 579315d took 99 s, the simulator's build included, and
 the runs alone stayed under 40 s. Every run also checks the rules that the
 testbench's own README lists for all runs: the reset entry of two or three
 edges, outputs changing only on clock edges, and the register-port bound.
+Note that the simulator's random start fills each SRAM array with one
+random value rather than a different value per word, so reset_calib's
+random start varies the registers more than the memories.
 
 4. Figures
 ==========
