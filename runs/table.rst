@@ -9,16 +9,17 @@ Run table
 Every layout run that decided something is listed below, one row per stage
 reached. Slack is in ns at the slow corner for setup and at slow and fast for
 hold, from the flow's stage reports (placement and CTS on estimated wires,
-later stages on extracted parasitics). Area is the standard-cell area in
-um2, utilization is (cells + macros) / core. R01 to R05 ran on the working
-tree between commits 0dbe2e1 and a35a32c; R06 is the flow of commit a35a32c,
-whose final database was signed off by R07, and R08 the flow of commit
-bbcc966 after R07's fixes. R09 and R10 laid out the netlist of commit
-a2b7808 in the new SRAM arrangement (R09 with 40 um channels, R10 with the
-80 um channels of commit 7d39d7d). R11 and R12 are the flow of the RTL
-frozen at commit 579315d with the fitted wire RC: R11 with the first,
-single-constant table (commit f13a7a7), R12 with the table that counts
-neighbours (commit ecf5545); R12's final layout is the one signed off.
+later stages on extracted parasitics). Area is the standard-cell area in um2,
+utilization is (cells + macros) / core. R01 to R05 ran on the working tree
+between commits 0dbe2e1 and a35a32c; R06 is the flow of commit a35a32c, whose
+final database was signed off by R07, and R08 the flow of commit bbcc966 after
+R07's fixes. R09 and R10 laid out the netlist of commit a2b7808 in the new
+SRAM arrangement (R09 with 40 um channels, R10 with the 80 um channels of
+commit 7d39d7d). R11 and R12 are the flow of the RTL frozen at commit 579315d
+with the fitted wire RC: R11 with the first, single-constant table (commit
+f13a7a7), R12 with the table that counts neighbours (commit ecf5545); R13 is
+the whole sign-off run on R12's final layout, with the sign-off command's own
+extraction and timing.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -55,6 +56,7 @@ R12    cts        +0.258 0        +0.214   +0.095   --       --       --      1,
 R12    grt        +0.278 0        +0.213   +0.096   1        --       --      1,732,471 0.616
 R12    route      +0.294 0        +0.136   +0.057   --       0        --      1,732,661 0.616
 R12    eco, final +0.295 0        +0.304   +0.128   --       0        --      1,744,914 0.618
+R13    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and

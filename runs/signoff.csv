@@ -1,0 +1,22 @@
+name,figure,value
+lle,bench_cycles,54549
+lle,bench_lanes,2
+lle,bench_latency_cycles,563
+lle,bench_overflow_hold_cycles,3069
+lle,bench_profile_cycles,10752
+lle,bench_roi_rows,20
+lle,cell_area_um2,1.74491e+06
+lle,core_area_um2,5.38514e+06
+lle,die_area_um2,5.48832e+06
+lle,die_aspect,1.50022
+lle,excepted_endpoints,2958
+lle,exceptions,10
+lle,hold_slack_ns,0.116809
+lle,max_delays_ns,8
+lle,period_ns,8
+lle,power_mw,93.3472
+lle,profile_rate_ratio,1
+lle,setup_slack_ns,0.295943
+lle,synth_cells,105018
+lle,timed_endpoints,47991
+lle,wire_length_um,5.27341e+06
