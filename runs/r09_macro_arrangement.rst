@@ -63,3 +63,8 @@ output beside the east column and the profile window). R10 was not routed,
 because its netlist was superseded by the RTL of review cases 5 and 6 and
 the fitted wire RC, which R11 lays out. The well rules at the abutments
 were not checked in these runs.
+
+The generator's two refusals were each seen once on the R12 netlist: sized
+for 66% the die of 2,784 x 1,856 um leaves a profile window of 65.7 um and
+fails ("the macro plan does not fit the die"), and sized for 60% the die
+of 5.685 mm2 fails against the outline of 5.5 mm2.
