@@ -68,6 +68,9 @@ Open:
   the identical final DEF in CI.
 - Two surviving mutants of the ranking's `start_pending` logic
   (`rtl/lle_rank.sv` line 91) have no test that kills them (mutants 93.3%).
+  The latch holds a start that meets the reset sweep or a pass still in
+  flight; no run reaches that case, and the overflow rule may make it
+  unreachable, which no proof has shown.
 - The sign-off RTL comparison rests 2,249 of 37,220 compare points (ridge
   solver gradients) on random simulation instead of a proof.
 - The placement margin rests on a range of only 0.003 to 0.146 ns of error
