@@ -32,9 +32,22 @@ the command fails until the rows are removed:
 So the well rules at the SRAM abutments (3.4 um apart, also between the
 turned calibration banks at 5.5 um) are clean in the full deck, the die
 area goal passes at 5.488 mm2, and ``runs/signoff.csv`` holds the run's 21
-figures. The rows were removed and ``signoff/pending`` is empty. No whole
-run has been made since, so the block is not yet signed off: the next whole
-run must give SIGNOFF PASS.
+figures. The rows were removed and ``signoff/pending`` is empty.
+
+With the empty list, ``signoff run signoff/lle.toml --only`` every check
+but drc (R14, commit 88e9730, 33 min, its own ``--out``) passed all 29 of
+them on the same layout, goals 5 of 5 and record 22 of 22 against
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PARTIAL lle (not signed off): 29 passed; not applicable: frozen, rebuilt, levels, faults; not run: drc
+
+DRC passed every rule in R13 and failed only on the stale rows. No whole
+run has been made with the empty list, so the block is not yet signed off:
+the next whole run must give SIGNOFF PASS.
 
 The main figures of the run are listed below.
 

@@ -25,8 +25,10 @@ signoff/lle.toml --record` of run R13 (commit 2bd0594, the layout of R12)
 passed every rule, goal and figure: 27 checks pass, and drc, goals and
 record failed only because four rows of `signoff/pending` had nothing left
 under them (the well-rule rows, the die area and the record). The rows are
-removed and the pending list is empty, but no whole run has been made since,
-so SIGNOFF PASS is still to be shown by the next whole run. Every own check
+removed and the pending list is empty. With the empty list, run R14 of
+every check but drc (the deck takes 80 minutes) passed all 29, goals and
+record included. No whole run has been made since, so SIGNOFF PASS is still
+to be shown by the next whole run. Every own check
 of `make signoff` passed on the same layout. Release 1.0 is not made.
 
 Closed:
