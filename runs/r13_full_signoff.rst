@@ -82,3 +82,7 @@ The command's notes that remain: two surviving mutants of the ranking's
 kills them yet; the RTL comparison rests 2,249 of 37,220 compare points
 (ridge solver gradients) on 20,000 random cycles instead of a proof; the
 DRC deck does not look inside the kit's SRAMs and did not check density.
+
+Beside the run, the kit's antenna deck with diodes alone counted as drivers
+(the stricter copy that the sign-off manual gives, made in a scratch folder)
+ran on R12's GDS in 53 minutes and gave no marker in any of its 31 rules.

@@ -61,6 +61,8 @@ Closed:
   each mode) with `make check-views`: 209 LEF pins equal the DEF's, every
   port has an arc or is a constant, and 405 slow port arcs agree with flat
   timing within 3.6 ps (R12).
+- The stricter copy of the kit's antenna deck, which counts only diodes as
+  drivers, gives no marker on R12's GDS (53 minutes, run beside R13).
 
 Open:
 - A whole `make signoff` from a clean checkout that ends in SIGNOFF PASS,
@@ -80,7 +82,6 @@ Open:
   may leave no common margin.
 - LANES = 1 is not supported by the candidate table and was not tested at
   block level.
-- The strict antenna deck of the kit was not run on the final GDS.
 
 ## Targets and results
 
