@@ -218,5 +218,18 @@ The items below are not checked by the bench.
   reads, and its pipeline is empty six cycles later. The sweep of the
   previous profile ends 512 cycles after a core reset, and the first update
   comes at least 3,072 cycles after it. No port sequence reaches the
-  waiting start of ``lle_rank``.
+  waiting start of ``lle_rank``, so the two mutants of ``start_pending``
+  survive. A start that finds beats still in the ranking's buffer does not
+  wait: ``go`` ignores the buffer, and the reads stall on its credits. A
+  probe in a scratch copy of the RTL saw 157 ranking starts over the twelve
+  simulations and ``start_pending`` never set. The overflow run drops
+  ``prof_tready`` after beats 496 and 500 of a profile, where the next start
+  meets 8 and 4 buffered beats, and in a scratch variant whose start also
+  waits for an empty buffer it failed with either mutant. No tool has
+  proved the two mutants equivalent.
+* The clock gate of the candidate table. A mutant that holds its enable
+  high survives: with the clock running, the unit's control registers keep
+  their idle values, its data registers are read only under valid bits of
+  clocked cycles, and the SRAMs see their enables low, so only power
+  changes.
 * One case per ROI size at the limits. rows1024 has a single frame.
