@@ -20,7 +20,8 @@ with the fitted wire RC: R11 with the first, single-constant table (commit
 f13a7a7), R12 with the table that counts neighbours (commit ecf5545); R13 is
 the whole sign-off run on R12's final layout, with the sign-off command's own
 extraction and timing, and R14 every check but drc on it again with the
-emptied pending list.
+emptied pending list. R15 is the release run, ``make signoff`` from a clean
+clone of commit 9e5f606, whose layout is identical to R12's.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -59,6 +60,7 @@ R12    route      +0.294 0        +0.136   +0.057   --       0        --      1,
 R12    eco, final +0.295 0        +0.304   +0.128   --       0        --      1,744,914 0.618
 R13    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,744,914 0.618
 R14    sign-off   +0.296 0        +0.326   +0.117   --       --       --      1,744,914 0.618
+R15    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and
