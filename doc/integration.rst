@@ -37,8 +37,12 @@ Each Liberty model is written in a session of its own with only its corner
 loaded, from constraints without port driving cells, so that the fast model
 carries fast clock-to-output times and no driver is counted into the arcs.
 The checks hold the LEF's pins, sides and layers to the DEF, every port to
-an arc or a constant of the mode, and the slow model's setup and
-clock-to-output to the flat timing of the final layout within 20 ps.
+an arc or a constant of the mode, and the slow and fast models' setup, hold,
+late and early clock-to-output to the flat timing of the final layout at the
+same corner within 20 ps. Hold at ``rst_n`` and ``reg_rst_n`` is dropped by
+the constraints (section 5), so the models carry no hold arc there
+and the check requires that none is present. A fast model written with the
+slow corner loaded as well fails this check on every arc.
 
 2. Outline and pins
 ===================

@@ -119,7 +119,19 @@ pessimistically on both layouts, by 0.124 ns as the margin assumes on
 ``lle`` and by 0.268 ns on ``lle_1lane``, so a third layout may need the
 margin widened.
 
-6. Open items
+6. Timing views
+===============
+
+Each Liberty model is written in a session with only its own corner loaded,
+so that a fast model carries fast delays; with the slow corner loaded as
+well, a fast model takes slow clock-to-output times and hides hold misses
+at the chip top. ``make check-views`` now compares the fast models with
+flat timing at the fast corner as well as the slow ones at the slow corner,
+in setup, hold and late and early clock-to-output, within 20 ps. Given the
+slow model as the fast one, it fails on all 807 arcs of ``lle``'s
+``func`` mode. The views themselves and their writer are unchanged.
+
+7. Open items
 =============
 
 The items below stay open. ``signoff/pending`` is empty.

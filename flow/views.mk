@@ -85,19 +85,27 @@ $(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc: $(VIEWS)/$(LEVEL)_%.sdc:
 # ============================================================================
 # Checks
 # ============================================================================
-# Flat timing of the final layout at the slow corner, port paths as a timing
-# model states them
-$(VIEWS_CHECKS)/flat_%_slow.txt: $(VIEWS)/$(LEVEL)_%.sdc $(VIEWS)/$(LEVEL)_slow.spef scripts/check_views_timing.tcl
-	@mkdir -p $(VIEWS_CHECKS)
-	PLATFORM_DIR=$(PLATFORM_DIR) TECH_MACRO_LEFS="$(TECH_MACRO_LEFS)" LLE_CHECK_LIBS="$(VIEWS_LIBS_slow)" \
-	LLE_CHECK_DEF=$(FINAL)/$(LEVEL).def LLE_CHECK_SPEF=$(VIEWS)/$(LEVEL)_slow.spef LLE_CHECK_SDC=$(VIEWS)/$(LEVEL)_$*.sdc \
-	LLE_CHECK_OUT=$@.part openroad -threads $(NUM_CORES) -exit scripts/check_views_timing.tcl \
-	> $(VIEWS_CHECKS)/flat_$*_slow.log 2>&1 || { tail -20 $(VIEWS_CHECKS)/flat_$*_slow.log; exit 1; }
-	mv $@.part $@
+# Flat timing of the final layout at the slow and the fast corner, port paths
+# as a timing model states them
+VIEWS_CHECK_CORNERS = slow fast
 
-# LEF against DEF, an arc or a constant for every port, and the slow models
-# within 20 ps of flat timing; every check runs, and any failure fails
-check-views: views $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECKS)/flat_$(mode)_slow.txt)
+define flat_timing_rule
+$$(VIEWS_CHECKS)/flat_%_$(1).txt: $$(VIEWS)/$$(LEVEL)_%.sdc $$(VIEWS)/$$(LEVEL)_$(1).spef scripts/check_views_timing.tcl
+	@mkdir -p $$(VIEWS_CHECKS)
+	PLATFORM_DIR=$$(PLATFORM_DIR) TECH_MACRO_LEFS="$$(TECH_MACRO_LEFS)" LLE_CHECK_LIBS="$$(VIEWS_LIBS_$(1))" \
+	LLE_CHECK_DEF=$$(FINAL)/$$(LEVEL).def LLE_CHECK_SPEF=$$(VIEWS)/$$(LEVEL)_$(1).spef LLE_CHECK_SDC=$$(VIEWS)/$$(LEVEL)_$$*.sdc \
+	LLE_CHECK_OUT=$$@.part openroad -threads $$(NUM_CORES) -exit scripts/check_views_timing.tcl \
+	> $$(VIEWS_CHECKS)/flat_$$*_$(1).log 2>&1 || { tail -20 $$(VIEWS_CHECKS)/flat_$$*_$(1).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call flat_timing_rule,$(corner))))
+
+# LEF against DEF, an arc or a constant for every port, and the slow and fast
+# models within 20 ps of flat timing in setup, hold and both clock-to-output
+# delays; every check runs, and any failure fails. A fast model written with
+# the slow corner loaded as well would carry slow delays, which hide hold
+# misses at the top: the fast comparison catches that.
+check-views: views $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECKS)/flat_$(mode)_$(corner).txt))
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=""; \
 	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS)/$(LEVEL).lef --macro $(LEVEL) --def $(FINAL)/$(LEVEL).def \
@@ -107,9 +115,12 @@ check-views: views $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECKS)/flat_$(mode)_sl
 	    $(PYTHON) scripts/check_views.py arcs --lib $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(LEVEL)_$${mode}_$(corner).lib) \
 	        --sdc $(VIEWS)/$(LEVEL)_$$mode.sdc --def $(FINAL)/$(LEVEL).def > $(VIEWS_CHECKS)/arcs_$$mode.txt || failed="$$failed arcs_$$mode"; \
 	    cat $(VIEWS_CHECKS)/arcs_$$mode.txt; \
-	    $(PYTHON) scripts/check_views.py timing --lib $(VIEWS)/$(LEVEL)_$${mode}_slow.lib --flat $(VIEWS_CHECKS)/flat_$${mode}_slow.txt \
-	        --sdc $(VIEWS)/$(LEVEL)_$$mode.sdc > $(VIEWS_CHECKS)/timing_$$mode.txt || failed="$$failed timing_$$mode"; \
-	    cat $(VIEWS_CHECKS)/timing_$$mode.txt; \
+	    for corner in $(VIEWS_CHECK_CORNERS); do \
+	        $(PYTHON) scripts/check_views.py timing --lib $(VIEWS)/$(LEVEL)_$${mode}_$$corner.lib \
+	            --flat $(VIEWS_CHECKS)/flat_$${mode}_$$corner.txt --sdc $(VIEWS)/$(LEVEL)_$$mode.sdc \
+	            > $(VIEWS_CHECKS)/timing_$${mode}_$$corner.txt || failed="$$failed timing_$${mode}_$$corner"; \
+	        cat $(VIEWS_CHECKS)/timing_$${mode}_$$corner.txt; \
+	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

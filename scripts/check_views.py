@@ -176,17 +176,30 @@ def constants(path):
     return found
 
 
-def late_cell_derate(path):
-    """The design-wide late derate on cell delays, 1.0 if none is set."""
+def cell_derate(path, side):
+    """The design-wide derate on cell delays of side "-late" or "-early", 1.0 if none is set."""
     derate = 1.0
     for command in sdc_commands(path):
         words = command.split()
-        if words[0] != "set_timing_derate" or "-late" not in words or "[" in command:
+        if words[0] != "set_timing_derate" or side not in words or "[" in command:
             continue
         kinds = {word for word in words if word in ("-cell_delay", "-net_delay", "-cell_check")}
         if not kinds or "-cell_delay" in kinds:
             derate = float(words[-1])
     return derate
+
+
+def hold_free_ports(path):
+    """Ports whose hold check the constraints drop whole (set_false_path -hold -from ports only)."""
+    found = set()
+    for command in sdc_commands(path):
+        words = command.split()
+        if words[0] != "set_false_path" or "-hold" not in words or "-from" not in words:
+            continue
+        if any(word in words for word in ("-to", "-through", "-setup", "-rise_from", "-fall_from")):
+            continue
+        found.update(port for group in sdc_ports(command) for port in group.split())
+    return found
 
 
 def loads(path):
@@ -349,36 +362,42 @@ def check_arcs(arguments):
 # ============================================================================
 # Model against flat timing
 # ============================================================================
-def model_values(path, output_loads, derate):
-    """{(kind, port, clock, edge): ns} of the late setup and clock-to-output arcs, as a top reads them.
+def model_values(path, output_loads, late, early):
+    """{(kind, port, clock, edge): ns} of the setup, hold and clock-to-output arcs, as a top reads them.
 
-    A top's timer loads an output with its own net and the pin's capacitance, and derates the delay
-    arcs by the mode's late cell derate. The checks already hold the derates of the layout's timing.
+    Late clock-to-output arcs are the plain rising_edge groups, early ones those with an sdf_cond. A
+    top's timer loads an output with its own net and the pin's capacitance, and derates the delay
+    arcs by the mode's late or early cell derate. The checks already hold the derates of the
+    layout's timing. Of several arcs with one key, the most restrictive counts.
     """
     library, cell = model_cell(path)
     capacitance = {pin.args[0]: float(pin.attributes.get("capacitance", 0.0))
                    for pin in cell.all("pin") + [pin for bus in cell.all("bus") for pin in bus.all("pin")]}
     values = {}
+
+    def keep(key, value, pick):
+        values[key] = pick(values[key], value) if key in values else value
+
     for port, timings in model_pins(library, cell).items():
         for timing in timings:
             kind = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin", "")
-            if kind == "setup_rising" or kind == "recovery_rising":
+            if kind in ("setup_rising", "recovery_rising", "hold_rising", "removal_rising"):
+                name = "setup" if kind in ("setup_rising", "recovery_rising") else "hold"
                 for edge in ("rise", "fall"):
                     for group in timing.all(f"{edge}_constraint"):
-                        key = ("setup", port, clock, edge)
-                        value = lookup(library, group, {})
-                        values[key] = max(values.get(key, -math.inf), value)
-            elif kind == "rising_edge" and "sdf_cond" not in timing.attributes:
+                        keep((name, port, clock, edge), lookup(library, group, {}), max)
+            elif kind == "rising_edge":
                 if port not in output_loads:
                     raise ValueError(f"{path}: output {port} has no set_load in the mode's constraints")
+                is_early = "sdf_cond" in timing.attributes
+                name, derate, pick = ("clock_to_output_min", early, min) if is_early else ("clock_to_output", late, max)
                 for edge in ("rise", "fall"):
                     for group in timing.all(f"cell_{edge}"):
-                        key = ("clock_to_output", port, clock, edge)
                         load = output_loads[port] + capacitance.get(port, 0.0)
                         value = derate * lookup(library, group, {"total_output_net_capacitance": load})
-                        values[key] = max(values.get(key, -math.inf), value)
-            elif kind in ("setup_falling", "recovery_falling", "falling_edge"):
+                        keep((name, port, clock, edge), value, pick)
+            elif kind in ("setup_falling", "recovery_falling", "hold_falling", "removal_falling", "falling_edge"):
                 raise ValueError(f"{path}: port {port} has a {kind} arc, which this check does not compare")
     return values
 
@@ -394,8 +413,13 @@ def flat_values(path):
 
 
 def check_timing(arguments):
-    model = model_values(arguments.lib, loads(arguments.sdc), late_cell_derate(arguments.sdc))
+    model = model_values(arguments.lib, loads(arguments.sdc), cell_derate(arguments.sdc, "-late"),
+                         cell_derate(arguments.sdc, "-early"))
     flat = flat_values(arguments.flat)
+    # The flat timing drops every exception, so it times hold at ports whose
+    # hold the constraints drop; a model has no such arc, and must not.
+    dropped = hold_free_ports(arguments.sdc)
+    flat = {key: value for key, value in flat.items() if not (key[0] == "hold" and key[1] in dropped)}
     failures = 0
     for key in sorted(set(model) - set(flat)):
         failures += fail(f"{' '.join(key)}: in the model only ({model[key]:.3f} ns)")
@@ -413,10 +437,11 @@ def check_timing(arguments):
         if abs(difference) > TOLERANCE_NS:
             failures += fail(f"{' '.join(key)}: model {model[key]:.4f} ns, flat {flat[key]:.4f} ns, "
                              f"{difference * 1000:+.1f} ps")
-    print(f"{Path(arguments.lib).name} against {Path(arguments.flat).name}, limit {TOLERANCE_NS * 1000:.0f} ps")
-    print(f"  {'ports':16s} {'arc':16s} {'arcs':>5s} {'worst ps':>9s}  at")
+    print(f"{Path(arguments.lib).name} against {Path(arguments.flat).name}, limit {TOLERANCE_NS * 1000:.0f} ps, "
+          f"no hold at {' '.join(sorted(dropped)) or 'no port'} by the constraints")
+    print(f"  {'ports':16s} {'arc':20s} {'arcs':>5s} {'worst ps':>9s}  at")
     for (group, kind), (count, largest, where) in sorted(worst.items()):
-        print(f"  {group:16s} {kind:16s} {count:5d} {largest * 1000:+9.1f}  {where}")
+        print(f"  {group:16s} {kind:20s} {count:5d} {largest * 1000:+9.1f}  {where}")
     print(f"{sum(count for count, _, _ in worst.values())} arcs compared, {failures} failures")
     return failures
 

@@ -58,15 +58,24 @@ foreach port [all_inputs] {
 # Port paths
 # ============================================================================
 # Ports switch at the clock edge with no delay, and outputs are timed up to
-# the port, as a model states its arcs; a line is setup or clock_to_output
-# in ns. One clock at a time launches and captures, with paths to and from
-# the other clock cut, so that a port's slack belongs to that clock alone.
-proc write_ports {kind ports clock period} {
+# the port, as a model states its arcs; a line is setup, hold,
+# clock_to_output (late) or clock_to_output_min (early) in ns. One clock at a
+# time launches and captures, with paths to and from the other clock cut, so
+# that a port's slack belongs to that clock alone. With port delays of zero,
+# an input's setup is the period less its late slack and its hold the
+# negated early slack; an output's late delay is the period less its late
+# slack and its early delay its early slack.
+proc write_ports {late early ports clock period} {
     foreach port $ports {
         foreach edge {rise fall} {
             set slack [get_property $port slack_max_$edge]
             if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6} {
-                puts $::out [format "%s %s %s %s %.6f" $kind [get_full_name $port] $clock $edge [expr {$period - $slack}]]
+                puts $::out [format "%s %s %s %s %.6f" $late [get_full_name $port] $clock $edge [expr {$period - $slack}]]
+            }
+            set slack [get_property $port slack_min_$edge]
+            if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6} {
+                set value [expr {$early eq "hold" ? -$slack : $slack}]
+                puts $::out [format "%s %s %s %s %.6f" $early [get_full_name $port] $clock $edge $value]
             }
         }
     }
@@ -83,7 +92,7 @@ foreach clock [all_clocks] {
     if {[llength $others]} {
         set_false_path -from $clock -to $others
     }
-    write_ports setup $data_inputs $name $period
+    write_ports setup hold $data_inputs $name $period
     unset_input_delay -clock $clock $data_inputs
     if {[llength $others]} {
         unset_path_exceptions -from $clock -to $others
@@ -94,7 +103,7 @@ foreach clock [all_clocks] {
     if {[llength $others]} {
         set_false_path -from $others -to $clock
     }
-    write_ports clock_to_output [all_outputs] $name $period
+    write_ports clock_to_output clock_to_output_min [all_outputs] $name $period
     unset_output_delay -clock $clock [all_outputs]
     if {[llength $others]} {
         unset_path_exceptions -from $others -to $clock
