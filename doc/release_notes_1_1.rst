@@ -16,18 +16,14 @@ built from the same RTL, scripts and flow set-up, ``make signoff`` builds
 and signs off both side by side, and ``make LEVEL=lle_1lane ...`` selects
 the derivative for any single target.
 
-Release 1.1 is not yet signed off in one clean run. Run R18 was ``make
-signoff`` in a fresh clone of commit 6d4b07b with an empty ``build/``, for
-both levels side by side. R18's ``lle_1lane`` ended in SIGNOFF FAIL with 28 checks passed and only
-the mutants check failed (13 of 20 control mutants caught against 14, with
-the bench of that commit). For ``lle`` the 28 checks that had ended when
-this status was written passed, and its DRC, which passed on the same layout
-in R15, was still running. Every own check passed on both levels but the
-equivalence proof, which failed on a quoting fault of its make macro. Both faults were mended at their cause
-(commits 33b2e6d and fcc110b), and at the final commit the function checks
-and both equivalence proofs passed on R18's layouts, which those commits
-do not touch. One whole clean ``make signoff`` of the final commit is still
-owed. The record is ``runs/r18_release_1_1.rst``.
+Release 1.1 is signed off at commit 482efb9 in run R19: ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/`` built
+both levels side by side, every own check passed on both, and both ended in
+SIGNOFF PASS (29 checks each, DRC with the full deck included). The final
+DEF of ``lle`` is byte for byte that of release 1.0 (sha256 47b9eb5c), and
+that of ``lle_1lane`` is R17's (f993a12e). The record is
+``runs/r19_release_1_1.rst``; the earlier clean run R18 and the faults it
+found are in ``runs/r18_release_1_1.rst``.
 
 2. lle unchanged
 ================
@@ -44,7 +40,7 @@ Synthesized two-lane netlist against release    byte for byte equal
 ``make check-release-rtl``: two-lane netlist    equivalent (exit 0), and
 proved equal to the RTL of commit 9e5f606       in CI
 Final DEF of a clean build of ``lle``           sha256 47b9eb5c, that of
-                                                R12 and R15
+                                                R12 and R15 (R18, R19)
 =============================================== ==========================
 
 3. The one-lane fault
@@ -84,12 +80,12 @@ Die                              2,614.08 x 1,742.58 um,  R17
 Outline goal                     4.6 mm2 (62% die of      R17
                                  R17's areas, 4.556 mm2)
 Utilization                      0.620                    R17
-Setup slack, func slow           +0.413 ns                R17 sign-off
-Hold slack, worst                +0.089 ns (func fast)    R17 sign-off
+Setup slack, func slow           +0.413 ns                R17, R19
+Hold slack, worst                +0.089 ns (func fast)    R17, R19
 Insertion, skew of ``clk``       2.658 / 0.359 ns slow,   R17
                                  1.194 / 0.158 ns fast
-Power, one-lane workload         52.9 mW                  R17 sign-off
-Static IR drop                   0.06% per rail           R17 sign-off
+Power, one-lane workload         52.9 mW                  R17, R19
+Static IR drop                   0.06% per rail           R17, R19
 Latency, last pixel to last beat 564 cycles               bench
 Throughput, profile_rate_ratio   1.0 (21,504 cycles at    bench
                                  20 rows, one lane)
@@ -136,7 +132,6 @@ slow model as the fast one, it fails on all 807 arcs of ``lle``'s
 
 The items below stay open. ``signoff/pending`` is empty.
 
-* One whole clean ``make signoff`` of the final commit, for both levels.
 * The placement margin holds on ``lle_1lane`` with 6 ps to spare.
 * Surviving mutants of ``lle_1lane``: five control mutants and one of all
   modules (verification plan, section 7). Two change the candidate table's

@@ -26,7 +26,9 @@ the first layouts of the single-lane derivative ``lle_1lane``, R16 of the
 netlist of commit 14f6229 and R17 of its frozen RTL with the reset bypass
 kept (commit a7f4c67). R18 is the clean run of both levels from commit
 6d4b07b; its rows give the sign-off figures of each level, ``lle``'s being
-those of R15 on the same layout.
+those of R15 on the same layout. R19 is the release run of 1.1, ``make
+signoff`` of both levels from a clean clone of commit 482efb9, with the
+same two layouts; both levels passed sign-off.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -78,6 +80,8 @@ R17    route      +0.423 0        +0.130   +0.046   3        0        --      1,
 R17    eco, final +0.423 0        +0.297   +0.107   3        0        --      1,182,446 0.620
 R18    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
 R18    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R19    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
+R19    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and

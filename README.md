@@ -18,31 +18,26 @@ macros:
 
 ![Final layout of lle_1lane](runs/layout_1lane.png)
 
-The pictures show the final layouts of run R18. In `lle` the six
-row-buffer SRAMs stand along the north edge with the pixel and clock pins in
+The pictures show the final layouts of run R19, whose DEFs equal R17's and
+R18's. In `lle` the six row-buffer SRAMs stand along the north edge with the pixel and clock pins in
 their gap. In `lle_1lane` they stand in two rows of three whose pin edges
 face each other across a band of logic, with the clock and pixel pins east
 of them (plan section 8).
 
 ## Status
 
-**Release 1.1 is not yet signed off in one clean run.** Run R18 was `make
-signoff` in a fresh clone of commit 6d4b07b with an empty `build/`, for both
-levels side by side. R18's `lle_1lane` ended in SIGNOFF FAIL with 28 checks passed and only
-the mutants check failed (13 of 20 control mutants caught against 14, with
-the bench of that commit). For `lle` the 28 checks that had ended when
-this status was written passed, and its DRC, which passed on the same layout
-in R15, was still running. Every own check passed on both levels but the
-equivalence proof, which failed on a quoting fault of its make macro. Both final DEFs equal the earlier ones byte
-for byte: `lle` is the layout of release 1.0 (sha256 47b9eb5c) and
-`lle_1lane` that of R17. The faults that R18 found were mended at their
-cause, and the checks they touched passed again at the final commit on the
-same layouts: the one-lane bench now catches 15 of 20 control mutants (bar
-14), and the two-step equivalence proof passes on both levels. What is
-still owed is one whole `make signoff` of the final commit. The release
-notes are in [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst) and the
-run record in [runs/r18_release_1_1.rst](runs/r18_release_1_1.rst). Figures
-below name their run; CI passed on commits fcc110b (34 min) and e65fa36 (22 min).
+**Release 1.1 is signed off: commit 482efb9, run R19.** `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 482efb9 with an empty
+`build/` built both levels side by side and ended in SIGNOFF PASS for
+`lle_1lane` and for `lle` (29 checks passed each, DRC with the full deck
+included), with every own check passing on both and the make target
+exiting 0 (2026-12-24 23:15 to 2026-12-25 02:20 UTC). `lle`'s final DEF is
+byte for byte that of release 1.0 (sha256 47b9eb5c), and `lle_1lane`'s that
+of R17 (f993a12e). The release notes are in
+[doc/release_notes_1_1.rst](doc/release_notes_1_1.rst) and the run record
+in [runs/r19_release_1_1.rst](runs/r19_release_1_1.rst). Figures below name
+their run; CI passed on a clean clone of commit 482efb9 in 20 min 26 s.
+Later commits change only records and documents.
 
 Closed:
 - `lle` is unchanged: its two-lane netlist is byte for byte that of release
@@ -64,9 +59,12 @@ Closed:
   unchanged: RC fit -1.52%, 96.6%, 100 ps; stage margin errors 144, 70 and
   64 ps.
 - Release 1.0 of `lle` (commit 9e5f606, run R15) stays signed off.
+- The timing views are written one corner a session, and `make
+  check-views` now holds the fast models to flat timing at the fast corner
+  as well (setup, hold, late and early clock-to-output, within 20 ps); the
+  slow model given as the fast one fails it on every arc.
 
 Open:
-- One whole clean `make signoff` of the final commit, for both levels.
 - The placement margin holds on the derivative with 6 ps to spare (error
   144 ps against 150); placement reads 0.27 ns pessimistic there against
   0.13 ns on `lle`.
@@ -84,14 +82,15 @@ Open:
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-run R18, `make signoff` from a clean clone of commit 6d4b07b on 2026-12-24,
-which built both levels side by side. Where a later commit changed a check
-and the check was run again, the row says so (run record
-[runs/r18_release_1_1.rst](runs/r18_release_1_1.rst)).
+run R19, `make signoff` from a clean clone of commit 482efb9 on 2026-12-24
+and 25, which built both levels side by side (run record
+[runs/r19_release_1_1.rst](runs/r19_release_1_1.rst)). The shift setup
+slack of `lle` was given as +2.558 ns up to R18; the sign-off reports of R13
+and R19 read +2.624 ns for the same layout.
 
 | Target | Limit | lle | lle_1lane |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift | +0.413 ns func, +1.604 ns shift |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.624 ns shift | +0.413 ns func, +1.604 ns shift |
 | Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) |
 | Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns |
 | Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast |
@@ -102,10 +101,10 @@ and the check was run again, the row says so (run record
 | Die | 3:2, outline | 5.488 mm2 (<= 5.5), aspect 1.500 | 4.555 mm2 (<= 4.6, locked <= 7), aspect 1.500 |
 | Utilization (own check) | 61 to 63% | 61.8% | 62.0% |
 | Static IR drop per rail | <= 3% | 0.05% at 93.3 mW | 0.06% at 52.9 mW |
-| DRC and LVS | clean, no waiver | DRC clean in the full deck (R15, same layout; R18 still running); LVS 12/12 | DRC clean in the full deck (0 markers, 6,455 s); LVS 12/12 |
+| DRC and LVS | clean, no waiver | DRC clean in the full deck (0 markers, 9,216 s); LVS 12/12 | DRC clean in the full deck (0 markers, 5,018 s); LVS 12/12 |
 | Cells | about 105,000 / 67,000 | 105,018 | 67,831 |
-| Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% (commit fcc110b, CI) |
-| Equivalence, final netlist to RTL (own check) | proved | proved in two steps (commit 33b2e6d) | proved in two steps (commit 33b2e6d) |
+| Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% |
+| Equivalence, final netlist to RTL (own check) | proved | proved in two steps | proved in two steps |
 | Wire RC fit to extraction | 5%, 90% within 10%, 150 ps | -2.72%, 96.2%, 122 ps | -1.52%, 96.6%, 100 ps |
 | Stage setup margins | error 0 to 150 ps | 3, 74, 71 ps | 144, 70, 64 ps |
 
