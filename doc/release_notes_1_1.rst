@@ -138,9 +138,11 @@ The items below stay open. ``signoff/pending`` is empty.
   collision rule, which the kit's SRAM model, returning the old word on a
   same-cycle read and write, cannot show; one allows a ranking start while
   an earlier pass is still in its pipeline, which no port sequence reaches;
-  two hold clock gates open, which changes only power; one changes a bit
-  of a CORDIC angle constant and was not examined. ``lle`` keeps the three
-  survivors of release 1.0. None is proved equivalent by a tool.
+  two hold clock gates open, which changes only power; one makes the
+  last vectoring CORDIC step's angle 0, a change of one angle unit that
+  verification section 7.4 accounts for from the RTL and no test
+  catches. ``lle`` keeps the three survivors of release 1.0. None is
+  proved equivalent by a tool.
 * The sign-off RTL comparison of ``lle_1lane`` rests 1,446 of 27,179
   compare points on random simulation, as ``lle``'s does 2,249 of 37,220.
   The project's own proof covers both final netlists.

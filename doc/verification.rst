@@ -328,7 +328,7 @@ Mutant  Change                                               Answer
         start condition
 90, 101 Clock gates of the ridge solver and the pixel input  Section 7.3
         held open
-4       Bit 0 of the last vectoring angle constant inverted  Open
+4       Bit 0 of the last vectoring angle constant inverted  Section 7.4, open
 ======= ==================================================== ==================
 
 The three mutants that the runs catch were applied by hand in a scratch
@@ -401,3 +401,19 @@ see their enables low, so only power changes. This holds for the candidate
 table in the two-lane draw and for the ridge solver (90) and the pixel input
 (101) in the single-lane draw. Which cycle a gate opens is judged only by the
 results.
+
+7.4 Last angle constant of the vectoring CORDIC
+-----------------------------------------------
+
+Mutant 4 inverts bit 0 of ``ATAN[13]``, the angle of the vectoring CORDIC's
+fourteenth and last step, which is 1 in units of 45/8192 degrees. The
+mutant makes it 0, so the last step no longer moves the angle, and theta,
+half that angle, comes out one unit (about 9.6e-5 rad) lower or higher
+wherever the angle before the last step is odd. That is the size of the
+CORDIC's own last step. This account comes from reading the RTL; no run
+measured how often the change reaches an output. It reaches one only where
+a rounded result of the rotation CORDIC, the directional derivatives or the
+subpixel offset lies within that error of a rounding step, and the runs
+of the mutant check met no such column. The better test, a case that the model
+searches for a column whose output changes under the mutated constant, was
+not written; the mutant stays open.
