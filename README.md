@@ -71,8 +71,9 @@ Open:
 - Surviving mutants: at one lane five control mutants and one of all
   modules, explained in the verification plan, section 7 (two of the
   candidate table's collision rule that the kit's SRAM model cannot show,
-  one start that no port sequence reaches, two clock gates held open); at
-  two lanes the three of release 1.0. None is proved equivalent by a tool.
+  one start that no port sequence reaches, two clock gates held open, and
+  the last vectoring CORDIC angle constant, section 7.4, whose targeted
+  test was not written); at two lanes the three of release 1.0. None is proved equivalent by a tool.
 - The sign-off RTL comparison rests 1,446 of 27,179 compare points of
   `lle_1lane` (2,249 of 37,220 of `lle`) on random simulation; the
   project's own proof covers the final netlists.
