@@ -22,8 +22,12 @@ UNIT_PREFIX    := u_lle.
 # test_mode = 0, so they keep their written form. At lle it kept the
 # multiplexers unasked, and the setting would move its netlist.
 SYNTH_DONT_TOUCH := u_lle.u_core_rst_sync u_lle.u_port_rst_sync
+else ifeq ($(LEVEL),lle_eco1)
+BUILD          := $(ROOT)/build/eco1
+DESIGN_JSON    ?= design_eco1.json
+SIGNOFF_CONFIG ?= signoff/lle_eco1.toml
 else
-$(error unknown LEVEL $(LEVEL): lle or lle_1lane)
+$(error unknown LEVEL $(LEVEL): lle, lle_1lane or lle_eco1)
 endif
 STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
@@ -34,6 +38,7 @@ PYTHON       := python3
 include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
+include flow/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route eco final check-floorplan check-final check-utilization check-sram-inputs reset-paths \
@@ -79,13 +84,14 @@ include $(BUILD)/tech/tech.mk
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk \
                constraints/lle_flow.sdc constraints/lle_common.sdc $(BUILD)/tech/tech.mk
 
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: $(if $(filter lle_eco1,$(LEVEL)),$(ECO_SOURCE)/patched.ok) FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_EFFORT) $(SYNTH_DONT_TOUCH))
 
 $(BUILD)/synth/$(LEVEL).v: $(STAMPS)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(BUILD)/synth
 	$(call run_synthesis,$(BUILD)/synth)
+	$(if $(filter-out $(RTL_TOP),$(LEVEL)),cp $(BUILD)/synth/$(RTL_TOP).v $@)
 	$(PYTHON) scripts/unit_area.py --netlist $(BUILD)/synth/$(LEVEL).v --tech $(BUILD)/tech/tech.json $(if $(UNIT_PREFIX),--prefix $(UNIT_PREFIX)) > $(BUILD)/synth/units.txt
 	@cat $(BUILD)/synth/units.txt
 
