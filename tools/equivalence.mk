@@ -34,6 +34,28 @@ define run_equivalence
 	$(call compare_netlist,$(EQCHECK_DIR)/layout,$(RTL_TOP),$(RTL_FILES),$(1),$(BUILD)/synth/$(LEVEL).v)
 endef
 
+# compare_synthesis DIR GOLDEN CANDIDATE: the two synthesized netlists,
+# register by register. Revision B must differ, so only exit 1 with a
+# refuted difference in out/report.json passes; the refuted points name the
+# changed registers.
+define compare_synthesis
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/out
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(TECH_SLOW_LIB_FILES)) --threads $(NUM_CORES) \
+	    -o $(1)/ref.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(1)/ref.v.boxes $(1)/in/boxes.v
+	sed -e 's|@TOP@|$(RTL_TOP)|' -e "s|@LIBS@|$(foreach lib,$(TECH_SLOW_LIB_FILES),'$(lib)',)|" -e "s|,]|]|" \
+	    -e "s|\['in/ref.v', 'in/ref.v.boxes'\]|['in/golden.v', 'in/boxes.v']|" \
+	    -e "s|\['in/netlist.v', 'in/ref.v.boxes'\]|['in/candidate.v', 'in/boxes.v']|" -e "/^hints:/d" \
+	    -e 's|@THREADS@|$(NUM_CORES)|' $(ROOT)/tools/eqcheck_job.yaml > $(1)/job.yaml
+	cd $(1) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit.txt; }
+	test "$$(cat $(1)/exit.txt)" = 1 || { tail -20 $(1)/eqcheck.out; echo "compare_synthesis: exit $$(cat $(1)/exit.txt), not a refuted difference"; exit 1; }
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(1)/out/report.json
+	grep "diagnosis" $(1)/eqcheck.out
+endef
+
 # ============================================================================
 # Release RTL
 # ============================================================================
