@@ -30,6 +30,8 @@ else
 $(error unknown LEVEL $(LEVEL): lle, lle_1lane or lle_eco1)
 endif
 STAMPS := $(BUILD)/stamps
+FLOORPLAN_JSON ?= $(BUILD)/floorplan/floorplan.json
+SCAN_CHAINS    ?= $(BUILD)/place/scan_chains.txt
 .DEFAULT_GOAL := all
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS       := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -38,6 +40,7 @@ PYTHON       := python3
 include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
+include tools/eco.mk
 include flow/eco.mk
 
 .DELETE_ON_ERROR:
@@ -123,6 +126,7 @@ define restore_stage
 	cp $(BUILD)/$(1)/$(LEVEL).sdc $(RESULTS)/$(2).sdc
 endef
 
+ifneq ($(LEVEL),lle_eco1)
 # Floorplan: die from the netlist, macros, rows, pins, grid, scan flops
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(LEVEL).v flow/floorplan.py flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/clock_layers.tcl $(LAYOUT_SETTINGS)
@@ -244,6 +248,7 @@ $(BUILD)/final/stage.ok: $(STAMPS)/final
 	touch $@
 
 final: $(BUILD)/final/stage.ok
+endif
 
 # ============================================================================
 # Checks
@@ -258,18 +263,18 @@ include flow/views.mk
 include flow/correlation.mk
 
 check-floorplan: $(BUILD)/place/stage.ok
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(LEVEL).def --floorplan $(BUILD)/floorplan/floorplan.json \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(LEVEL).def --floorplan $(FLOORPLAN_JSON) \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan
 
 # Final layout against the floorplan: macros, pins, chains, layers
 check-final: $(FINAL)/stage.ok
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(LEVEL).def --floorplan $(BUILD)/floorplan/floorplan.json \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(LEVEL).def --floorplan $(FLOORPLAN_JSON) \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --scan --stage final --pending signoff/pending
 
 # Utilization of the final layout, (cells + macros) / core, against 62%
 check-utilization: $(FINAL)/stage.ok
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(LEVEL).def --floorplan $(BUILD)/floorplan/floorplan.json \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(LEVEL).def --floorplan $(FLOORPLAN_JSON) \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --stage final --figure $(CHECKS)/utilization.txt
 
 # Insertion delay, skew, SRAM lead and tree slew of clk, by mode
@@ -286,7 +291,7 @@ check-feeds: $(FINAL)/stage.ok
 scan-sim: $(FINAL)/stage.ok
 	@mkdir -p $(CHECKS)
 	$(call run_netlist_sim,$(FINAL)/$(LEVEL).v,scripts/sim/scan_shift_tb.sv,scan_shift_tb,$(CHECKS)/scan_shift.log,\
-	    $$(awk '{printf "+chain_length_%d=%s ", NR - 1, $$4}' $(BUILD)/place/scan_chains.txt))
+	    $$(awk '{printf "+chain_length_%d=%s ", NR - 1, $$4}' $(SCAN_CHAINS)))
 
 reset-sim: $(FINAL)/stage.ok
 	@mkdir -p $(CHECKS)

@@ -23,3 +23,82 @@ $(ECO_SOURCE)/patched.ok: $(ECO_BUILD)/stamps/source
 eco-source: $(ECO_SOURCE)/patched.ok
 
 .PHONY: eco-source
+
+ifeq ($(LEVEL),lle_eco1)
+RELEASED       := $(ROOT)/build/flow
+FLOORPLAN_JSON := $(RELEASED)/floorplan/floorplan.json
+SCAN_CHAINS    := $(BUILD)/eco/scan_chains.txt
+ECO_RESULTS    := $(BUILD)/orfs/results/ihp-sg13g2/$(RTL_TOP)/base
+MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk)
+MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
+
+# ============================================================================
+# Released database
+# ============================================================================
+# The released level is built by its own rules, from its own sources.
+$(RELEASED)/final/stage.ok $(RELEASED)/synth/lle.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=lle $@
+
+# ============================================================================
+# Cones
+# ============================================================================
+# The released and the resynthesized netlists, register by register: the
+# equivalence check names the changed registers, and the script lists their
+# cones and the new registers' cones, and reports what else was restructured.
+PATCH_INPUTS = $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v flow/eco_cones.py tools/equivalence.mk
+
+$(STAMPS)/patch: $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v FORCE
+	$(call stamp,patch,$(PATCH_INPUTS),$(NUM_CORES))
+
+$(BUILD)/patch/patch.json: $(STAMPS)/patch
+	@mkdir -p $(BUILD)/patch
+	$(call compare_synthesis,$(realpath $(BUILD))/patch/compare,$(RELEASED)/synth/lle.v,$(BUILD)/synth/$(LEVEL).v)
+	$(PYTHON) flow/eco_cones.py --old $(RELEASED)/synth/lle.v --new $(BUILD)/synth/$(LEVEL).v \
+	    $(addprefix --lib ,$(TECH_SLOW_LIB_FILES)) --differing $(BUILD)/patch/compare/out/report.json \
+	    --out $@.part --report $(BUILD)/patch/cones.txt
+	mv $@.part $@
+
+patch: $(BUILD)/patch/patch.json
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+FUNCTIONAL_ECO_INPUTS = $(RELEASED)/final/$(RTL_TOP).odb $(BUILD)/patch/patch.json flow/eco_rev_b.tcl \
+                        flow/fastroute.tcl $(LAYOUT_SETTINGS)
+
+$(STAMPS)/eco: $(RELEASED)/final/stage.ok $(BUILD)/patch/patch.json FORCE
+	$(call stamp,eco,$(FUNCTIONAL_ECO_INPUTS),$(NUM_CORES))
+
+$(BUILD)/eco/stage.ok: $(STAMPS)/eco
+	rm -rf $(BUILD)/eco
+	mkdir -p $(BUILD)/eco
+	$(call run_functional_eco,$(RELEASED)/final/$(RTL_TOP).odb,$(BUILD)/patch/patch.json,$(BUILD)/eco/$(LEVEL).odb,$(BUILD)/eco)
+	cp $(RELEASED)/final/$(RTL_TOP).sdc $(BUILD)/eco/$(LEVEL).sdc
+	cat $(BUILD)/eco/changes.txt | head -5
+	touch $@
+
+eco: $(BUILD)/eco/stage.ok
+
+# Final database, netlist and GDS, by the flow's last steps
+FINAL_INPUTS = $(BUILD)/eco/$(LEVEL).odb scripts/gds_pins.py $(LAYOUT_SETTINGS)
+
+$(STAMPS)/final: $(BUILD)/eco/stage.ok FORCE
+	$(call stamp,final,$(FINAL_INPUTS),$(NUM_CORES))
+
+$(BUILD)/final/stage.ok: $(STAMPS)/final
+	mkdir -p $(BUILD)/final $(ECO_RESULTS)
+	cp $(BUILD)/synth/$(RTL_TOP).v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(BUILD)/eco/$(LEVEL).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BUILD)/eco/$(LEVEL).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(ORFS) LLE_LEVEL=$(RTL_TOP) do-6_final.sdc do-6_report do-gds
+	$(call run_stage_report,final,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco/router_drc.rpt)
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final/$(LEVEL).v
+	$(PYTHON) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(BUILD)/final/$(LEVEL).gds
+	cp $(ECO_RESULTS)/6_final.sdc $(BUILD)/final/$(LEVEL).sdc
+	touch $@
+
+final: $(BUILD)/final/stage.ok
+
+.PHONY: patch eco final
+endif
