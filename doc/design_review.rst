@@ -102,10 +102,10 @@ DR-23  high      At one lane columns 2q and 2q+1 of a pair reach  The RTL alread
                  the second read returns the word before the      meets the first column's write; the              profile bit-exact with the model; specification
                  first write lands; written back whole, it        specification and units now state both rules     and units section 4
                  would erase the even column of every pair
-DR-24  medium    The band between the two row-buffer rows (32     The band keeps the line buffer's pin-edge        R17 placement picture and global route: no
-                 rows, 146,900 um2) was to hold the capture       registers, hold buffers and rotation             overflow; route with no markers, setup +0.423 ns
-                 registers and the vertical filters, about        multiplexer; the vertical filters lie below the
-                 150,000 um2 after growth, a density near 1.0     lower row (plan section 8.2)
+DR-24  medium    The band between the two row-buffer rows (32     The band keeps the line buffer's pin-edge        R17 placement picture and global route: 3
+                 rows, 146,900 um2) was to hold the capture       registers, hold buffers and rotation             tracks over the adjusted capacity on 3 edges,
+                 registers and the vertical filters, about        multiplexer; the vertical filters lie below the  none short of real tracks. Detailed route with
+                 150,000 um2 after growth, a density near 1.0     lower row (plan section 8.2)                     no markers, setup +0.423 ns
 DR-25  low       The plan's latency and overflow figures hold at  Plan section 8.4 and the specification give the  One-lane bench: latency 564, profile_cycles
                  two lanes only; at one lane prof_tready may stay one-lane figures: overflow from a hold of        21,504 at 20 rows, overflow run skips from 6,653
                  low for about 6,650 cycles, not 3,070            6,653 cycles, latency 564, (R + 1) x 1,024       and not at 6,652

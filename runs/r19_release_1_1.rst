@@ -81,7 +81,7 @@ The main figures are listed below.
 Figure                         lle                  lle_1lane
 ============================== ==================== ====================
 Setup slack, func slow         +0.296 ns            +0.413 ns
-Setup slack, shift slow        +2.624 ns            +1.604 ns
+Setup slack, shift slow        +2.558 ns            +1.604 ns
 Hold slack, worst (func fast)  +0.117 ns            +0.089 ns
 Port skew of clk, slow         0.065 ns             0.095 ns
 Power (workload activity)      93.3 mW              52.9 mW
@@ -91,11 +91,48 @@ Synthesized cells              105,018              67,831
 DRC markers                    0 (9,216 s)          0 (5,018 s)
 ============================== ==================== ====================
 
-The shift-mode setup slack of ``lle``, +2.624 ns, is what the sign-off
-report of R13 (kept in the build folder of that run) also reads for the
-same layout. The records of R13, R15 and R18 and the README gave +2.558 ns,
-a figure that no kept sign-off report of this layout shows; its source
-was not traced. The README now gives R19's figure.
+The shift-mode setup slack of ``lle`` at the slow corner is +2.558 ns, as
+the records of R13, R15 and R18 gave it. It belongs to the 8 ns max-delay
+path from ``rst_n`` to the recovery check of ``u_regs.ke0[7]``, in path
+group ``path delay``. This record first gave +2.624 ns, the figure of the
+slack check's ``setup`` item. That item leaves out recovery checks, and
+its path, the register-port crossing from ``u_regport.access_addr[10]`` to
+``u_regs.access_rdata[10]``, is bounded by the same 8 ns max delay and lies
+in the same group. R19's ``report.json`` and the timing report of mode
+``shift`` at ``slow_1p08V_125C`` both show the max-delay group and the path
+of +2.558 ns, as the lines below show.
+
+.. code-block:: text
+
+   report.json, check slack
+   recovery/shift/slow_1p08V_125C  2.5578 ns (at least 0), rst_n to u_regs.ke0[7]$_DFFE_PP0P_/RESET_B
+   setup/shift/slow_1p08V_125C     2.6241 ns (at least 0), u_regport.access_addr[10]$_DFFE_PP_/Q to
+                                   u_regs.access_rdata[10]$_DFFE_PP_/D
+   setup_slack_shift_slow_1p08V_125C_ns  2.557828
+
+   timing/shift/slow_1p08V_125C/setup.rpt, first path
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_regs.ke0[7]$_DFFE_PP0P_
+   Path Group: path delay
+                                 8.0000    8.0000   max_delay
+                                -0.2808    7.7192   library recovery time
+                                           2.5578   slack (MET)
+
+The worst paths of that report are listed below by group and check. Both
+clocks run at 40 ns in shift, so the clock groups keep about 20 ns.
+
+============ ================================================ ===========
+Path group   Path                                             Slack
+============ ================================================ ===========
+path delay   ``rst_n`` to ``u_regs.ke0[7]``, recovery         +2.558 ns
+path delay   ``u_regport.access_addr[10]`` to                 +2.624 ns
+             ``u_regs.access_rdata[10]``, setup
+clk          ``prof_tready`` to ``u_axis_out.prof_tdata[26]`` +20.972 ns
+reg_clk      ``reg_req`` to ``u_regport.access_wdata[1]``     +20.043 ns
+============ ================================================ ===========
+
+The +1.604 ns of ``lle_1lane`` is its worst path of either kind, a setup
+check on the same crossing (recovery from ``rst_n`` keeps +1.875 ns).
 
 3. Own checks
 =============

@@ -5,7 +5,8 @@
 """Draws a placed DEF as a PNG: SRAMs as outlines, registers as dots in the
 colour of their unit, other cells grey, and a legend of the units below. Flat synthesis keeps the unit's name
 on registers only, so they stand for their unit. A wrapped level such as
-lle_1lane names its units under an instance prefix (u_lle.)."""
+lle_1lane names its units under an instance prefix (u_lle.). The legend
+lists only the units that have registers in the layout."""
 
 import argparse
 import re
@@ -122,12 +123,13 @@ def main():
                 dot(px, py, MACRO, 2)
 
     # Legend below the die: a swatch and the unit's label for each colour
+    present = [(unit, colour, label) for unit, colour, label in UNITS if counts[unit]]
     row_height = 8 * LEGEND_SCALE
     columns = 4
     column_width = width // columns
-    legend_rows = (len(UNITS) + columns - 1) // columns
+    legend_rows = (len(present) + columns - 1) // columns
     pixels.extend([BACKGROUND] * width for _ in range(legend_rows * row_height + row_height // 2))
-    for index, (_, colour, label) in enumerate(UNITS):
+    for index, (_, colour, label) in enumerate(present):
         left = (index % columns) * column_width + row_height // 2
         top = height + row_height // 2 + (index // columns) * row_height
         for dy in range(5 * LEGEND_SCALE):
@@ -144,7 +146,7 @@ def main():
     height = len(pixels)
 
     write_png(args.out, pixels, width, height)
-    legend = ", ".join(f"{unit} {count}" for unit, count in counts.items())
+    legend = ", ".join(f"{unit} {counts[unit]}" for unit, _, _ in present)
     print(f"unit_picture: {args.out} ({width} x {height}), {cells} cells, {len(macros)} macros; registers by unit: {legend}")
 
 

@@ -86,12 +86,14 @@ The targets of the specification are listed below against the results of
 run R19, `make signoff` from a clean clone of commit 482efb9 on 2026-12-24
 and 25, which built both levels side by side (run record
 [runs/r19_release_1_1.rst](runs/r19_release_1_1.rst)). The shift setup
-slack of `lle` was given as +2.558 ns up to R18; the sign-off reports of R13
-and R19 read +2.624 ns for the same layout.
+slack of `lle`, +2.558 ns, belongs to the 8 ns max-delay path from `rst_n`
+to the recovery check of `u_regs.ke0[7]`. The setup checks alone keep at
+least +2.624 ns, on the max-delay crossing from `u_regport.access_addr[10]`
+to `u_regs.access_rdata[10]`, and clock group `clk` keeps +20.972 ns.
 
 | Target | Limit | lle | lle_1lane |
 |---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.624 ns shift | +0.413 ns func, +1.604 ns shift |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift |
 | Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) |
 | Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns |
 | Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast |
