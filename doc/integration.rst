@@ -186,3 +186,20 @@ whole 3%. Both resets behave as in section 5. The 16 scan chains hold 7,885
 flip-flops: chains 0 to 14 on ``clk`` with 519 or 520 each and chain 15 on
 ``reg_clk`` with 86.
 
+8. SRAM models at the fast corner
+=================================
+
+The fast corner of both levels, in sign-off and in the fast timing
+models, combines the standard cells at -40 C with the kit's SRAM
+models, which the kit gives only at -55 C (``*_fast_1p32V_m55C.lib``).
+Every SRAM input is driven from a register and every SRAM output is
+captured by one, so no port arc of either level passes through an
+SRAM, and the difference stays inside the block. There the colder SRAM
+model is safe for hold from the SRAM outputs. At the SRAM inputs it
+asks for the least hold of the kit's three models and may be slightly
+optimistic against a -40 C SRAM (implementation plan, section 4.1).
+The worst fast-corner hold slack of each level in run R19 lies at
+these inputs, +0.117 ns for ``lle`` and +0.089 ns for ``lle_1lane``. A
+chip that is signed off flat at -40 C with the same SRAM models times
+these paths in the same way. If the kit gains SRAM models at -40 C,
+both levels must be timed again at the fast corner with them.

@@ -114,6 +114,46 @@ of hold (1.05 ns on the data and mask pins of the 512x64) at the slow corner.
 Delay cells are excluded, so the rest of the hold is met with buffers at the
 pin edges, which the area budget includes.
 
+4.1 Fast-corner SRAM models
+---------------------------
+
+The kit models the SRAMs at the fast corner at -55 C, while the standard
+cells' fast corner is at -40 C (``sg13g2_stdcell_fast_1p32V_m40C.lib``).
+The fast models of the three macros are
+``RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib``,
+``RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib`` in the kit's
+SRAM library. The flow platform holds a copy of the 512x64 model alone,
+which differs only in the unit of one ``max_capacitance``, and sign-off
+reads that copy with the unit corrected. Neither library holds an SRAM
+model at -40 C, and the models carry no temperature factors for delay,
+so the fast corner times the macros at -55 C as they stand. The ranges
+over the tables of the three macros are listed below in ns, each
+corner's tables being indexed at its own slews.
+
+=============== =========== ======================== ================ ==============
+Model           Temperature Hold, address/data/mask  Hold, enables    Clock to DOUT
+=============== =========== ======================== ================ ==============
+fast_1p32V_m55C -55 C       -0.011 to 0.642          -0.136 to 0.493  2.29 to 2.51
+typ_1p20V_25C   25 C        0.036 to 0.927           -0.163 to 0.677  3.73 to 4.10
+slow_1p08V_125C 125 C       0.173 to 1.380           -0.167 to 0.939  6.25 to 6.86
+=============== =========== ======================== ================ ==============
+
+Hold from an SRAM output into its capture register is safe with the colder
+model, because a warmer SRAM would only give its data later. These paths
+keep more than 2.0 ns of hold at the fast corner. The input hold goes the
+other way. Every hold entry of the address, data and mask pins rises from
+the fast model to the typical and again to the slow one, and the enables
+(``*_WEN``, ``*_REN``, ``*_MEN``) follow the same order except at the
+slowest input transition, where no model asks for more than 0.06 ns. A
+model at -40 C would therefore be expected to ask somewhat more hold than
+the -55 C model, by an amount that no file of the kit gives. In R19 the
+worst fast-corner hold slack of both levels lies at SRAM data inputs, at
+``u_cand.g_bank[0]`` pin ``B_DIN[10]`` of ``lle`` with +0.117 ns against a
+requirement of 0.343 ns, and at ``u_calib.g_bank[2]`` pin ``A_DIN[26]`` of
+``lle_1lane`` with +0.089 ns against 0.387 ns. The slow-corner hold of the
+same pins is timed with the slow model and does not depend on this.
+
 5. Floorplan
 ============
 
@@ -487,3 +527,66 @@ Last pixel to last beat (cycles)    563              564
 Hold of ``prof_tready`` from which  3,069            6,653
 the next frame is skipped (8 rows)
 =================================== ================ ================
+
+9. Revision B by functional ECO
+===============================
+
+Revision B adds the read-only register POINTS (interface section 4.2) and
+moves the revision byte of ID to 0x02. It is made as an ECO on the released
+routed database of ``lle``, which ``make`` still rebuilds from the released
+sources (final DEF sha256 47b9eb5c). The change is kept as patches in
+``eco/`` that ``make`` applies to a copy of the sources in
+``build/eco1/src``, and the result is the level ``lle_eco1`` with its own
+design description and sign-off configuration.
+
+9.1 Logic
+---------
+
+The count lives in ``lle_axis_out``, on that unit's gated clock, whose
+enable holds ``prof_tvalid``, so the edge that ends the transfer of the last
+beat is never gated off. A running count of ten flops adds the points of
+each transferred beat, and the ten flops of POINTS take the total when the
+beat with ``prof_tlast`` is transferred. The register file reads POINTS
+through its existing read multiplexer into ``access_rdata``, so no crossing
+changes. A count on the clock of ``lle_calib`` or ``lle_regs`` would miss the
+last beat, since those gates close before it is transferred.
+
+9.2 ECO steps
+-------------
+
+The patched copy is synthesized with the unchanged synthesis script. A
+script compares the resynthesized netlist with the released synthesis
+register by register (names match, gate and net names do not), and lists
+the new registers and the registers whose next-state function changed. It
+also reports how much of the resynthesized netlist outside those cones has
+no structural equal in the released synthesis, since such restructuring
+falls to the equivalence proof of the final netlist. Only the cones of the
+new and changed registers are copied into the database, from the
+resynthesized netlist. Their inputs are joined to the nets of the existing
+registers, ports and macros of the same name, and the old gates that are
+left without a load are swept.
+
+The database steps are as follows.
+
+1. The released final database is read, and the fillers in a window around
+   each site of the change are removed.
+2. The cones are copied in. Every new flop is the scan twin of its
+   synthesized cell, with its reset and scan enable taken from the nets of
+   its unit's other flops.
+3. Each new flop is clocked from a leaf of the output unit's gated clock
+   that has a free place under the fanout limit of 8, or from a new leaf
+   buffer of the tree's leaf size, driven from the same branch.
+4. The new flops are spread over the ``clk`` chains so that the chains still
+   differ by at most one flop. Each is linked in ahead of the chain flop
+   nearest to it.
+5. Every unchanged cell is locked, the new cells are placed by the detailed
+   placer, and the lock is lifted.
+6. The changed nets are routed incrementally, antennas are repaired, timing
+   is repaired on new cells alone, and the fillers are put back.
+7. The database, DEF, netlist and GDS are written.
+
+The [frozen] table of the sign-off configuration starts from the released
+database and keeps ports, pins, pin order, outline, placement and clock
+tree, with the added flops, the new leaf buffers and the removed cells
+listed as exceptions. Goals bound the cells added, removed and moved and the
+nets rerouted.
