@@ -12,3 +12,9 @@ define run_functional_eco
 	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/flow/eco_rev_b.tcl > $(4)/eco.log 2>&1 \
 	|| { tail -30 $(4)/eco.log; exit 1; }
 endef
+
+# run_lef ODB LEF LOG: the abstract of a database, as the views write it
+define run_lef
+	LLE_VIEWS_ODB=$(1) LLE_VIEWS_LEF=$(2) $(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/flow/views_lef.tcl > $(3) 2>&1 \
+	|| { grep -E "ERROR|Error" $(3) | head -20; exit 1; }
+endef

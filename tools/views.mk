@@ -6,7 +6,7 @@
 # run_views_model MODE CORNER: Liberty model of one mode at one corner, in a
 # session with only that corner's libraries and parasitics
 define run_views_model
-	LLE_LEVEL=$(LEVEL) LLE_VIEWS_MODE=$(1) LLE_VIEWS_CORNER=$(2) LLE_VIEWS_LIBS="$(VIEWS_LIBS_$(2))" \
+	LLE_LEVEL=$(LEVEL) LLE_VIEW_CELL=$(RTL_TOP) LLE_VIEWS_MODE=$(1) LLE_VIEWS_CORNER=$(2) LLE_VIEWS_LIBS="$(VIEWS_LIBS_$(2))" \
 	LLE_VIEWS_ODB=$(FINAL)/$(LEVEL).odb LLE_VIEWS_SPEF=$(VIEWS)/$(LEVEL)_$(2).spef \
 	LLE_VIEWS_SDC=$(ROOT)/constraints/lle_views_$(1).sdc LLE_VIEWS_LIB=$(VIEWS)/$(LEVEL)_$(1)_$(2).lib \
 	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/flow/views_model.tcl > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 \
