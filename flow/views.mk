@@ -108,7 +108,7 @@ $(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call flat_timing_rule,$(corner)
 check-views: views $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECKS)/flat_$(mode)_$(corner).txt))
 	@mkdir -p $(VIEWS_CHECKS)
 	@failed=""; \
-	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS)/$(LEVEL).lef --macro $(LEVEL) --def $(FINAL)/$(LEVEL).def \
+	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS)/$(LEVEL).lef --macro $(RTL_TOP) --def $(FINAL)/$(LEVEL).def \
 	    > $(VIEWS_CHECKS)/lef.txt || failed="$$failed lef"; \
 	cat $(VIEWS_CHECKS)/lef.txt; \
 	for mode in $(VIEWS_MODES); do \

@@ -16,4 +16,4 @@ set ::clock_tree_built 1
 read_sdc $::env(LLE_VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name $::env(LLE_LEVEL)_${mode}_${corner} -cell_name $::env(LLE_LEVEL) $::env(LLE_VIEWS_LIB)
+write_timing_model -library_name $::env(LLE_LEVEL)_${mode}_${corner} -cell_name $::env(LLE_VIEW_CELL) $::env(LLE_VIEWS_LIB)

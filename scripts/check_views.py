@@ -270,6 +270,27 @@ def lef_pins(path, macro):
     return size, pins
 
 
+# A revision's abstract against the released one: outline, pin names,
+# directions, uses and every pin shape
+def check_same_lef(arguments):
+    size, pins = lef_pins(arguments.lef, arguments.macro)
+    released_size, released = lef_pins(arguments.released, arguments.macro)
+    failures = 0
+    print(f"LEF {arguments.lef}: {len(pins)} pins; released {arguments.released}: {len(released)} pins")
+    if size != released_size:
+        failures += fail(f"size {size[0]} x {size[1]} against the released {released_size[0]} x {released_size[1]}")
+    for name in sorted(set(pins) ^ set(released)):
+        failures += fail(f"pin {name} is in {'the revision' if name in pins else 'the release'} only")
+    shapes = 0
+    for name in sorted(set(pins) & set(released)):
+        shapes += len(released[name][2])
+        if pins[name] != released[name]:
+            failures += fail(f"pin {name} differs: {pins[name][:2]} against {released[name][:2]}, "
+                             f"{len(pins[name][2] ^ released[name][2])} shapes not shared")
+    print(f"{len(set(pins) & set(released))} pins and {shapes} shapes compared, outline {size[0]} x {size[1]}")
+    return failures
+
+
 def sides(shapes, die):
     x0, y0, x1, y1 = die
     found = set()
@@ -456,6 +477,10 @@ def main():
     lef.add_argument("--lef", required=True)
     lef.add_argument("--def", dest="definition", required=True)
     lef.add_argument("--macro", default="lle")
+    same = checks.add_parser("same-lef")
+    same.add_argument("--lef", required=True)
+    same.add_argument("--released", required=True)
+    same.add_argument("--macro", default="lle")
     arcs = checks.add_parser("arcs")
     arcs.add_argument("--lib", nargs="+", required=True)
     arcs.add_argument("--sdc", required=True)
@@ -466,7 +491,8 @@ def main():
     timing.add_argument("--sdc", required=True)
     arguments = parser.parse_args()
     try:
-        failures = {"lef": check_lef, "arcs": check_arcs, "timing": check_timing}[arguments.check](arguments)
+        failures = {"lef": check_lef, "same-lef": check_same_lef, "arcs": check_arcs,
+                    "timing": check_timing}[arguments.check](arguments)
     except (OSError, ValueError, KeyError, IndexError, AttributeError, TypeError) as error:
         failures = fail(f"{arguments.check} check could not run: {error!r}")
     print("PASS" if not failures else "FAIL")
