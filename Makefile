@@ -332,8 +332,10 @@ check-pending: $(FINAL)/stage.ok
 
 
 
-early: $(BUILD)/place/stage.ok
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(LEVEL).def
+EARLY_DEF ?= $(BUILD)/place/$(LEVEL).def
+
+early: $(dir $(EARLY_DEF))stage.ok
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 # Draft of the sign-off configuration, with this layout's feed points
 $(BUILD)/$(LEVEL).toml.draft: $(FINAL)/stage.ok flow/signoff_draft.py
@@ -349,6 +351,12 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equivalence check-views \
              check-sram-inputs reset-paths correlation check-stage-margins
 
+# Revision B has no placement, clock tree or global route of its own, so its
+# stage margins cannot be checked; its abstract is held to the release's.
+ifeq ($(LEVEL),lle_eco1)
+OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) check-release-lef
+endif
+
 signoff-level: $(FINAL)/stage.ok
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
@@ -358,8 +366,12 @@ signoff-level: $(FINAL)/stage.ok
 # the flow at full size to the final layout, open items, early sign-off of
 # the placement, floorplan and equivalence, and for lle the proof that its
 # netlist still equals release 1.0's RTL
-ci-level:
+ci-level: ci-function-level ci-layout-level
+
+ci-function-level:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+ci-layout-level:
 	$(MAKE) final
 	$(MAKE) check-pending
 	$(MAKE) early
@@ -372,22 +384,31 @@ ci-level:
 # ============================================================================
 # The two levels run side by side, each with its log in build/. Within a
 # level every step runs in turn: the flow's targets must not overlap.
-LEVELS = lle lle_1lane
+# Revision B starts from lle's final database, so lle's layout is built
+# first; the three levels' own steps then run side by side.
+LEVELS = lle lle_1lane lle_eco1
 LEVEL_LOGS = $(ROOT)/build/logs
+LEVEL_TARGETS = $(foreach step,signoff ci ci-function ci-layout final,$(addprefix $(step)-,$(LEVELS)))
 
-.PHONY: signoff-level ci-level $(addprefix signoff-,$(LEVELS)) $(addprefix ci-,$(LEVELS))
+.PHONY: signoff-level ci-level ci-function-level ci-layout-level $(LEVEL_TARGETS)
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory -j 2 final-lle final-lle_1lane
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-,$(LEVELS))
 
 ci:
 	$(PYTHON) model/test_model.py
-	$(MAKE) --no-print-directory -j 2 $(addprefix ci-,$(LEVELS))
+	$(MAKE) --no-print-directory -j 3 ci-lle ci-lle_1lane ci-function-lle_eco1
+	$(MAKE) --no-print-directory ci-layout-lle_eco1
 
-$(addprefix signoff-,$(LEVELS)) $(addprefix ci-,$(LEVELS)):
+final-lle final-lle_1lane final-lle_eco1: final-%:
+	@mkdir -p $(LEVEL_LOGS)
+	$(MAKE) --no-print-directory LEVEL=$* final > $(LEVEL_LOGS)/final-$*.log 2>&1 || { tail -40 $(LEVEL_LOGS)/final-$*.log; exit 1; }
+
+$(filter-out final-%,$(LEVEL_TARGETS)):
 	@mkdir -p $(LEVEL_LOGS)
 	@echo "$@: log in $(LEVEL_LOGS)/$@.log"
-	@$(MAKE) --no-print-directory -j 1 LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))-level \
+	@$(MAKE) --no-print-directory -j 1 LEVEL=$(lastword $(subst -, ,$@)) $(subst -$(lastword $(subst -, ,$@)),,$@)-level \
 	    > $(LEVEL_LOGS)/$@.log 2>&1 || { tail -40 $(LEVEL_LOGS)/$@.log; echo "$@ failed"; exit 1; }
 	@grep -E "^(SIGNOFF|failed:|PASS|FAIL)" $(LEVEL_LOGS)/$@.log | tail -20
 	@echo "$@ passed"

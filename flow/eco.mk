@@ -32,11 +32,15 @@ ECO_RESULTS    := $(BUILD)/orfs/results/ihp-sg13g2/$(RTL_TOP)/base
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk)
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 
+EARLY_DEF      := $(BUILD)/final/$(LEVEL).def
+
 # ============================================================================
 # Released database
 # ============================================================================
-# The released level is built by its own rules, from its own sources.
-$(RELEASED)/final/stage.ok $(RELEASED)/synth/lle.v: FORCE
+# The released level is built by its own rules, from its own sources, and
+# only when it is missing: make signoff and make ci build it first, so that
+# no two makes work in its folder at once.
+$(RELEASED)/final/stage.ok $(RELEASED)/synth/lle.v:
 	$(MAKE) --no-print-directory LEVEL=lle $@
 
 # ============================================================================
@@ -50,7 +54,7 @@ PATCH_INPUTS = $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v flow/eco_cones.
 $(STAMPS)/patch: $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v FORCE
 	$(call stamp,patch,$(PATCH_INPUTS),$(NUM_CORES))
 
-$(BUILD)/patch/patch.json: $(STAMPS)/patch
+$(BUILD)/patch/patch.tcl: $(STAMPS)/patch
 	@mkdir -p $(BUILD)/patch
 	$(call compare_synthesis,$(realpath $(BUILD))/patch/compare,$(RELEASED)/synth/lle.v,$(BUILD)/synth/$(LEVEL).v)
 	$(PYTHON) flow/eco_cones.py --old $(RELEASED)/synth/lle.v --new $(BUILD)/synth/$(LEVEL).v \
@@ -58,21 +62,21 @@ $(BUILD)/patch/patch.json: $(STAMPS)/patch
 	    --out $@.part --report $(BUILD)/patch/cones.txt
 	mv $@.part $@
 
-patch: $(BUILD)/patch/patch.json
+patch: $(BUILD)/patch/patch.tcl
 
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-FUNCTIONAL_ECO_INPUTS = $(RELEASED)/final/$(RTL_TOP).odb $(BUILD)/patch/patch.json flow/eco_rev_b.tcl \
+FUNCTIONAL_ECO_INPUTS = $(RELEASED)/final/$(RTL_TOP).odb $(BUILD)/patch/patch.tcl flow/eco_rev_b.tcl \
                         flow/fastroute.tcl $(LAYOUT_SETTINGS)
 
-$(STAMPS)/eco: $(RELEASED)/final/stage.ok $(BUILD)/patch/patch.json FORCE
+$(STAMPS)/eco: $(RELEASED)/final/stage.ok $(BUILD)/patch/patch.tcl FORCE
 	$(call stamp,eco,$(FUNCTIONAL_ECO_INPUTS),$(NUM_CORES))
 
 $(BUILD)/eco/stage.ok: $(STAMPS)/eco
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
-	$(call run_functional_eco,$(RELEASED)/final/$(RTL_TOP).odb,$(BUILD)/patch/patch.json,$(BUILD)/eco/$(LEVEL).odb,$(BUILD)/eco)
+	$(call run_functional_eco,$(RELEASED)/final/$(RTL_TOP).odb,$(BUILD)/patch/patch.tcl,$(BUILD)/eco/$(LEVEL).odb,$(BUILD)/eco)
 	cp $(RELEASED)/final/$(RTL_TOP).sdc $(BUILD)/eco/$(LEVEL).sdc
 	cat $(BUILD)/eco/changes.txt | head -5
 	touch $@
@@ -101,4 +105,19 @@ $(BUILD)/final/stage.ok: $(STAMPS)/final
 final: $(BUILD)/final/stage.ok
 
 .PHONY: patch eco final
+endif
+
+# ============================================================================
+# Checks of revision B
+# ============================================================================
+ifeq ($(LEVEL),lle_eco1)
+# The abstract keeps the released outline and every pin shape
+$(BUILD)/released/lle.lef: $(RELEASED)/final/stage.ok flow/views_lef.tcl
+	@mkdir -p $(BUILD)/released
+	$(call run_lef,$(RELEASED)/final/lle.odb,$@,$(BUILD)/released/lef.log)
+
+check-release-lef: $(BUILD)/views/$(LEVEL).lef $(BUILD)/released/lle.lef
+	$(PYTHON) scripts/check_views.py same-lef --lef $< --released $(BUILD)/released/lle.lef --macro $(RTL_TOP)
+
+.PHONY: check-release-lef
 endif

@@ -2,8 +2,6 @@
 # eco_rev_b.tcl    Functional ECO of revision B on the routed lle
 # ----------------------------------------------------------------------------
 # Settings come from the environment that tools.mk sets up.
-package require json
-
 source $::env(LLE_TECH_DIR)/tech.tcl
 set out $::env(LLE_ECO_DIR)
 set fanout_limit 8
@@ -33,7 +31,7 @@ set_dont_use $::env(TECH_DONT_USE)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set patch [json::json2dict [read [open $::env(LLE_ECO_PATCH)]]]
+source $::env(LLE_ECO_PATCH)
 
 # The router follows every edit from here on
 source $::env(LLE_ROOT)/flow/fastroute.tcl
@@ -110,14 +108,26 @@ proc is_buffer {inst} {
     return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
 }
 
-# The net that a buffer tree starts from
+proc is_inverter {inst} {
+    return [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
+}
+
+# The net that a tree of buffers and inverters starts from, with the number
+# of inversions on the way modulo 2
 proc root_net {net} {
+    set parity 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-            return $net
+        if {$driver eq "NULL"} {
+            return [list $net $parity]
         }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set inst [$driver getInst]
+        if {[is_inverter $inst]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![is_buffer $inst]} {
+            return [list $net $parity]
+        }
+        set net [[$inst findITerm A] getNet]
     }
     fail "buffer chain without end at [$net getName]"
 }
@@ -142,8 +152,8 @@ proc port_net {name} {
 }
 
 proc location_of {inst} {
-    lassign [[$inst getBBox] getBox] x0 y0 x1 y1
-    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc distance {a b} {
@@ -153,32 +163,17 @@ proc distance {a b} {
 # ============================================================================
 # Patch nets
 # ============================================================================
-# Nets inside the copied cones keep their synthesized names where they are
-# register outputs, and take an eco1_ prefix otherwise.
+# Nets inside the copied cones take an eco1_ prefix, so that no name meets
+# one of the released layout.
 set touched {}
-set created {}
 set tie_count 0
 
 proc patch_net {name} {
-    global block
-    set wanted [escaped $name]
-    if {![regexp {^_\d+_$} $name]} {
-        set net [$block findNet $wanted]
-        if {$net ne "NULL"} {
-            if {[dict exists $::created $wanted]} {
-                return $net
-            }
-            fail "net $name already exists in the released layout"
-        }
-    } else {
-        set wanted "eco1$name"
-        set net [$block findNet $wanted]
-        if {$net ne "NULL"} {
-            return $net
-        }
+    set wanted "eco1_[string map {. _ [ _ ] _ \$ _} [string trim $name _]]"
+    set net [[ord::get_db_block] findNet $wanted]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $wanted]
     }
-    set net [odb::dbNet_create $block $wanted]
-    dict set ::created $wanted 1
     return $net
 }
 
@@ -232,7 +227,23 @@ proc join_pin {inst pin net} {
 # ============================================================================
 # Cones
 # ============================================================================
+# New flops first, scan twins with the synthesized names, so that the cones
+# find their outputs
 set new_cells {}
+set new_flops {}
+foreach register [dict get $patch registers] {
+    set synthesized [dict get $register master]
+    if {![dict exists $tech_scan_twins $synthesized]} {
+        fail "no scan twin for $synthesized"
+    }
+    set flop [odb::dbInst_create $block [$db findMaster [dict get $tech_scan_twins $synthesized]] \
+        [escaped [dict get $register name]]]
+    lappend new_flops $flop
+    dict set flop_entry $flop $register
+    dict set registers [dict get $register key] $flop
+    join_pin $flop Q [source_net [dict get $register pins Q]]
+}
+
 foreach cell [dict get $patch cells] {
     set master [$db findMaster [dict get $cell master]]
     if {$master eq "NULL"} {
@@ -249,22 +260,9 @@ foreach inst $new_cells {
     }
 }
 
-# New flops: scan twins, with the synthesized names
-set new_flops {}
-foreach register [dict get $patch registers] {
-    set synthesized [dict get $register master]
-    if {![dict exists $tech_scan_twins $synthesized]} {
-        fail "no scan twin for $synthesized"
-    }
-    set flop [odb::dbInst_create $block [$db findMaster [dict get $tech_scan_twins $synthesized]] \
-        [escaped [dict get $register name]]]
-    lappend new_flops $flop
-    dict set flop_entry $flop $register
-    dict set registers [dict get $register key] $flop
-}
 foreach flop $new_flops {
     dict for {pin entry} [dict get [dict get $flop_entry $flop] pins] {
-        if {$pin in {CLK RESET_B}} continue
+        if {$pin in {CLK RESET_B Q}} continue
         join_pin $flop $pin [source_net $entry]
     }
 }
@@ -297,10 +295,11 @@ proc sweepable {inst} {
 }
 
 set swept {}
-set queue $detached
+set queue [lmap net $detached { $net getName }]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    set net [$block findNet [lindex $queue 0]]
     set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
     if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
     set driver [driver_of $net]
     foreach iterm [$net getITerms] {
@@ -315,7 +314,7 @@ while {[llength $queue]} {
         foreach iterm [$inst getITerms] {
             set input [$iterm getNet]
             if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-                lappend queue $input
+                lappend queue [$input getName]
                 dict set touched [$input getName] 1
             }
         }
@@ -328,64 +327,13 @@ while {[llength $queue]} {
 utl::info FLW 953 "eco_rev_b: [llength $new_cells] cone cells and [llength $new_flops] flops added, [llength $swept] cells swept"
 
 # ============================================================================
-# First places
-# ============================================================================
-# Each new cell starts at the mean of the placed cells it connects to, and
-# cells joined only to new cells follow in later passes.
-proc neighbours_mean {inst placed} {
-    set xs 0
-    set ys 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || ![dict exists $placed $neighbour]} continue
-            lassign [dict get $placed $neighbour] x y
-            incr xs $x
-            incr ys $y
-            incr count
-        }
-    }
-    if {$count == 0} {
-        return {}
-    }
-    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
-}
-
-set placed {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_place [$inst getName]]} {
-        dict set placed $inst [location_of $inst]
-    }
-}
-set pending [concat $new_cells $new_flops]
-for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
-    set left {}
-    foreach inst $pending {
-        set mean [neighbours_mean $inst $placed]
-        if {$mean eq {}} {
-            lappend left $inst
-        } else {
-            dict set first $inst $mean
-        }
-    }
-    dict for {inst mean} $first {
-        dict set placed $inst $mean
-    }
-    set pending $left
-}
-if {[llength $pending]} {
-    fail "[llength $pending] new cells have no placed neighbour"
-}
-
-# ============================================================================
-# Clock, reset and scan enable of the new flops
+# Clock of the new flops
 # ============================================================================
 # Each flop takes the gated clock that it has in the resynthesized netlist,
-# at the nearest leaf of that clock with a free place under the fanout limit.
+# at a free place of a leaf of that clock under the fanout limit, the leaves
+# nearest the unit's own flops first. When the leaves are full, a new leaf
+# buffer of the tree's leaf size hangs on the nearest branch with room.
+# Each flop starts at the mean of its leaf's sinks.
 proc free_places {net} {
     return [expr {$::fanout_limit - [llength [loads_of $net]]}]
 }
@@ -412,6 +360,133 @@ proc leaves_of {root} {
     return $leaves
 }
 
+proc sinks_mean {net} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [loads_of $net] {
+        lassign [location_of [$iterm getInst]] x y
+        incr xs $x
+        incr ys $y
+        incr count
+    }
+    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]]} {
+        dict set placed $inst [location_of $inst]
+    }
+}
+
+set leaf_report {}
+set new_buffers {}
+foreach flop $new_flops {
+    lassign [root_net [source_net [dict get [dict get $flop_entry $flop] pins CLK]]] root parity
+    if {$parity} {
+        fail "the clock of [$flop getName] is inverted on its way from the gate"
+    }
+    set leaves [leaves_of $root]
+    set unit {0 0}
+    foreach leaf $leaves {
+        lassign [sinks_mean $leaf] x y
+        set unit [list [expr {[lindex $unit 0] + $x / [llength $leaves]}] [expr {[lindex $unit 1] + $y / [llength $leaves]}]]
+    }
+    set best ""
+    foreach leaf $leaves {
+        if {[free_places $leaf] <= 0} continue
+        set gap [distance $unit [sinks_mean $leaf]]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $leaf
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        set branch ""
+        foreach leaf $leaves {
+            set candidate [[[[driver_of $leaf] getInst] findITerm A] getNet]
+            if {[free_places $candidate] <= 0} continue
+            set gap [distance $unit [sinks_mean $leaf]]
+            if {$branch eq "" || $gap < $branch_gap} {
+                set branch $candidate
+                set branch_gap $gap
+                set master [[[driver_of $leaf] getInst] getMaster]
+                set where [sinks_mean $leaf]
+            }
+        }
+        if {$branch eq ""} {
+            fail "no branch of [$root getName] has room for a new leaf buffer"
+        }
+        set buffer [odb::dbInst_create $block $master "eco1_clkbuf_leaf_[llength $new_buffers]"]
+        set best [odb::dbNet_create $block "eco1_clknet_leaf_[llength $new_buffers]"]
+        join_pin $buffer A $branch
+        join_pin $buffer X $best
+        dict set placed $buffer $where
+        lappend new_buffers $buffer
+    }
+    if {[llength [loads_of $best]]} {
+        dict set placed $flop [sinks_mean $best]
+    } else {
+        dict set placed $flop [dict get $placed [[driver_of $best] getInst]]
+    }
+    join_pin $flop CLK $best
+    lappend leaf_report "[$flop getName] [$best getName]"
+}
+
+# ============================================================================
+# First places of the cone cells
+# ============================================================================
+# Each new cell starts at the mean of the placed cells it connects to, and
+# cells joined only to new cells follow in later passes.
+proc neighbours_mean {inst placed} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![dict exists $placed $neighbour]} continue
+            lassign [dict get $placed $neighbour] x y
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set pending $new_cells
+set first {}
+for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
+    set left {}
+    foreach inst $pending {
+        set mean [neighbours_mean $inst $placed]
+        if {$mean eq {}} {
+            lappend left $inst
+        } else {
+            dict set first $inst $mean
+        }
+    }
+    dict for {inst mean} $first {
+        dict set placed $inst $mean
+    }
+    set pending $left
+}
+if {[llength $pending]} {
+    fail "[llength $pending] new cells have no placed neighbour"
+}
+
+# ============================================================================
+# Reset and scan enable of the new flops
+# ============================================================================
+# Each takes the nearest net of the same source with a free place.
 proc net_location {net} {
     set driver [driver_of $net]
     if {$driver ne "NULL"} {
@@ -420,49 +495,6 @@ proc net_location {net} {
     return [location_of [[lindex [$net getITerms] 0] getInst]]
 }
 
-set leaf_report {}
-set new_buffers {}
-foreach flop $new_flops {
-    set entry [dict get [dict get $flop_entry $flop] pins CLK]
-    set root [root_net [source_net $entry]]
-    set where [dict get $placed $flop]
-    set best ""
-    foreach leaf [leaves_of $root] {
-        if {[free_places $leaf] <= 0} continue
-        set gap [distance $where [net_location $leaf]]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $leaf
-            set best_gap $gap
-        }
-    }
-    if {$best eq "" || $best_gap > 100 * $units} {
-        # A new leaf buffer of the tree's leaf size, on the branch that
-        # drives the nearest leaf
-        set nearest ""
-        foreach leaf [leaves_of $root] {
-            set gap [distance $where [net_location $leaf]]
-            if {$nearest eq "" || $gap < $nearest_gap} {
-                set nearest $leaf
-                set nearest_gap $gap
-            }
-        }
-        set leaf_driver [[driver_of $nearest] getInst]
-        set branch [[$leaf_driver findITerm A] getNet]
-        if {[free_places $branch] <= 0} {
-            fail "branch [$branch getName] has no free place for a new leaf buffer"
-        }
-        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "eco1_clkbuf_leaf_[llength $new_buffers]"]
-        set best [odb::dbNet_create $block "eco1_clknet_leaf_[llength $new_buffers]"]
-        join_pin $buffer A $branch
-        join_pin $buffer X $best
-        dict set placed $buffer $where
-        lappend new_buffers $buffer
-    }
-    join_pin $flop CLK $best
-    lappend leaf_report "[$flop getName] [$best getName]"
-}
-
-# Reset and scan enable from the nearest such net of the same source
 proc nets_with_pin {pin} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -491,10 +523,40 @@ proc nearest_free {flop pin root} {
             set best_gap $gap
         }
     }
-    if {$best eq ""} {
-        fail "no net of [$root getName] with a free place for [$flop getName]/$pin"
+    if {$best ne "" && $best_gap < 100 * $::units} {
+        return $best
     }
-    return $best
+
+    # A new buffer of the nearest net's driver size, on the nearest branch
+    # above it with room
+    set nearest ""
+    foreach net [dict get $candidates $pin] {
+        if {[root_net $net] ne $root} continue
+        set gap [distance $where [net_location $net]]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $net
+            set nearest_gap $gap
+        }
+    }
+    set net $nearest
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || !([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} {
+            fail "no branch of [[lindex $root 0] getName] has room for a buffer to [$flop getName]/$pin"
+        }
+        set master [[$driver getInst] getMaster]
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[free_places $net] > 0} break
+    }
+    set count [llength $::new_buffers]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master "eco1_buf_[string tolower $pin]_$count"]
+    set output [odb::dbNet_create [ord::get_db_block] "eco1_net_[string tolower $pin]_$count"]
+    join_pin $buffer A $net
+    join_pin $buffer X $output
+    dict set placed $buffer $where
+    lappend ::new_buffers $buffer
+    dict lappend candidates $pin $output
+    return $output
 }
 
 set reset_root [root_net [source_net [dict get [dict get $flop_entry [lindex $new_flops 0]] pins RESET_B]]]
@@ -515,15 +577,32 @@ foreach flop $new_flops {
 set placed_new [concat $new_cells $new_flops $new_buffers]
 set reach [expr {int($window_um * $units)}]
 set removed_fill {}
-foreach inst [$block getInsts] {
-    if {![is_filler $inst]} continue
-    lassign [location_of $inst] x y
-    foreach cell $placed_new {
-        lassign [dict get $placed $cell] cx cy
-        if {abs($x - $cx) < $reach && abs($y - $cy) < $reach} {
+
+# Fillers within reach of a new cell leave, so that it finds room near its
+# first place
+proc clear_fill {cells} {
+    global reach removed_fill
+    set near {}
+    foreach cell $cells {
+        lassign [location_of $cell] x y
+        dict set near "[expr {$x / $reach}],[expr {$y / $reach}]" 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_filler $inst]} continue
+        lassign [location_of $inst] x y
+        set column [expr {$x / $reach}]
+        set row [expr {$y / $reach}]
+        set hit 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $near "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
+                    set hit 1
+                }
+            }
+        }
+        if {$hit} {
             lappend removed_fill [$inst getName]
             odb::dbInst_destroy $inst
-            break
         }
     }
 }
@@ -533,12 +612,17 @@ foreach cell $placed_new {
     $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
     $cell setPlacementStatus PLACED
 }
+clear_fill $placed_new
 global_connect
 
 # Unchanged cells are locked while the new ones are legalized
 set held {}
+proc new_cell {inst} {
+    return [expr {![dict exists $::start_place [$inst getName]] && ![is_filler $inst]}]
+}
+
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $placed_new $inst] >= 0} continue
+    if {[new_cell $inst]} continue
     dict set held $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
@@ -566,6 +650,8 @@ proc next_flop {net} {
             }
             if {[is_buffer $inst]} {
                 lappend queue [[$inst findITerm X] getNet]
+            } elseif {[is_inverter $inst]} {
+                lappend queue [[$inst findITerm Y] getNet]
             }
         }
     }
@@ -621,7 +707,7 @@ foreach row $order {
 proc first_stage_pair {flop} {
     set scan [[$flop findITerm SCD] getNet]
     set data [[$flop findITerm D] getNet]
-    return [expr {$scan ne "NULL" && [root_net $scan] eq $data}]
+    return [expr {$scan ne "NULL" && [lindex [root_net $scan] 0] eq $data}]
 }
 
 set pairs {}
@@ -662,8 +748,11 @@ if {[dict size $linked] != [llength $new_flops]} {
 # ============================================================================
 # Unchanged cells keep their size and place, and only nets that reach a
 # new cell may be buffered.
-proc new_cell {inst} {
-    return [expr {![dict exists $::start_place [$inst getName]] && ![is_filler $inst]}]
+set before_repair {}
+foreach inst [$block getInsts] {
+    if {[new_cell $inst]} {
+        dict set before_repair $inst 1
+    }
 }
 
 foreach inst [$block getInsts] {
@@ -692,6 +781,19 @@ repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -max -digits 3 > $out/repair_after.rpt
 report_worst_slack -min -digits 3 >> $out/repair_after.rpt
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    if {[new_cell $inst] && ![dict exists $before_repair $inst]} {
+        lappend repaired $inst
+    }
+}
+clear_fill $repaired
 
 set held {}
 foreach inst [$block getInsts] {
@@ -702,12 +804,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 dict for {inst status} $held {
     $inst setPlacementStatus $status
-}
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
 }
 
 # ============================================================================
