@@ -148,12 +148,15 @@ shadow registers: a write changes the shadow set, and a read returns it.
 ======== ============ ==== ======== ============================================
 Address  Name         Type Reset    Bits and function
 ======== ============ ==== ======== ============================================
-0x0000   ID           RO   4C4C4501 Block identifier
+0x0000   ID           RO   4C4C4502 Block identifier, 4C4C4501 in release 1.x
 0x0001   STATUS       W1C  0        [0] LINE_ERR, [1] MARKER_ERR, [2] OVERFLOW,
                                     sticky, cleared by writing 1; [3] ARMED
                                     (read only)
 0x0002   COMMIT       WO   0        [0] 1 arms the shadow set, reads 0
 0x0003   PROFILES     RO   0        Profiles sent, wraps at 2^32
+0x0004   POINTS       RO   0        Revision B only. [9:0] columns with a point
+                                    in the last profile sent (section 4.5);
+                                    release 1.x reads 0
 0x0010   KG0          SH   545      [11:0] G0, s12.11
 0x0011   KG1          SH   436      [11:0] G1
 0x0012   KG2          SH   224      [11:0] G2
@@ -249,6 +252,36 @@ condition q >= p - 505 matters only near the end of a profile, when beat q of
 the next profile may already be among the 7 beats. With ``prof_tready`` low
 from before ``reg_req`` rises until ``reg_ack`` rises, only the pairs from p
 to p + 6 are in doubt.
+
+4.5 Points of a profile (revision B)
+------------------------------------
+
+Revision B (level ``lle_eco1``) counts the columns with a point in each
+profile, so that a host sees how much of the line was found without reading
+the stream. A column has a point when its X field is not 16'h8000, which
+holds in both calibration modes (specification section 7.3 gives the beat
+layout). Columns 0 to 2 and 1,021 to 1,023 never have a point, so POINTS is
+at most 1,018 and bits [31:10] read 0. Release 1.x has no POINTS register,
+and address 0x0004 reads 0 there.
+
+The count follows the transfers of the stream, not the beats that the block
+offers. The rules are:
+
+* POINTS takes the count of a profile in the ``clk`` cycle in which its last
+  beat (``prof_tlast``) is transferred, and holds it from the next rising
+  edge on. With ``prof_tready`` held low over the last beat the update waits
+  for the transfer, however long.
+* A core reset clears POINTS to 0, also in the middle of a profile. The
+  beats of a profile cut by the reset are never counted, so POINTS reads 0
+  until the last beat of the next whole profile is transferred. A
+  register-port reset alone leaves POINTS unchanged.
+* A frame skipped by an overflow gives no profile and leaves POINTS
+  unchanged.
+* A read returns the value that POINTS held in some ``clk`` cycle between
+  the rise of ``reg_req`` and the rise of ``reg_ack``. A read whose
+  ``reg_req`` rises after the last beat's transfer returns the new count,
+  one whose ``reg_ack`` rises before that transfer returns the old count,
+  and a read that spans the update may return either, but no other value.
 
 5. Register handshake
 =====================

@@ -393,3 +393,11 @@ and DR-18 changed the reset synchronizer, the SRAM enables and the
 calibration window (record R11), and the RTL is frozen again at commit
 579315d. The layout, the sign-off runs and the records from R11 on are made
 from it.
+
+Revision B adds the read-only register POINTS at 0x0004 and sets the
+revision byte of ID to 0x02 (ID = 0x4C4C4502). POINTS holds the number of
+columns whose X field is not 16'h8000 in the last profile whose last beat
+was transferred, and is kept by the output unit on its own gated clock
+(interface section 4.5). Nothing else changes. Revision B is made as a
+functional ECO on the released layout and is signed off as ``lle_eco1``;
+its sources are the released ones with the patches of ``eco/`` applied.
