@@ -28,7 +28,7 @@ ifeq ($(LEVEL),lle_eco1)
 RELEASED       := $(ROOT)/build/flow
 FLOORPLAN_JSON := $(RELEASED)/floorplan/floorplan.json
 SCAN_CHAINS    := $(BUILD)/eco/scan_chains.txt
-ECO_RESULTS    := $(BUILD)/orfs/results/ihp-sg13g2/$(RTL_TOP)/base
+ECO_RESULTS     = $(BUILD)/orfs/results/ihp-sg13g2/$(RTL_TOP)/base
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk)
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 
@@ -94,8 +94,9 @@ $(BUILD)/final/stage.ok: $(STAMPS)/final
 	cp $(BUILD)/synth/$(RTL_TOP).v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(BUILD)/eco/$(LEVEL).odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(BUILD)/eco/$(LEVEL).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BUILD)/eco/$(LEVEL).sdc $(ECO_RESULTS)/5_route.sdc
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
-	$(ORFS) LLE_LEVEL=$(RTL_TOP) do-6_final.sdc do-6_report do-gds
+	$(ORFS) LLE_LEVEL=$(RTL_TOP) LLE_FLOORPLAN_DIR=$(RELEASED)/floorplan do-6_final.sdc do-6_report do-gds
 	$(call run_stage_report,final,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco/router_drc.rpt)
 	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final/$(LEVEL).v
 	$(PYTHON) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(BUILD)/final/$(LEVEL).gds

@@ -5,7 +5,6 @@
 source $::env(LLE_TECH_DIR)/tech.tcl
 set out $::env(LLE_ECO_DIR)
 set fanout_limit 8
-set window_um    12.0
 
 proc fail {message} {
     utl::error FLW 951 "eco_rev_b: $message"
@@ -574,45 +573,23 @@ foreach flop $new_flops {
 # ============================================================================
 # Fillers out around the change, placement
 # ============================================================================
+# Every filler leaves, so that the legalizer finds each new cell the free
+# site nearest its first place. Filling again gives the same fillers
+# wherever nothing changed.
 set placed_new [concat $new_cells $new_flops $new_buffers]
-set reach [expr {int($window_um * $units)}]
-set removed_fill {}
-
-# Fillers within reach of a new cell leave, so that it finds room near its
-# first place
-proc clear_fill {cells} {
-    global reach removed_fill
-    set near {}
-    foreach cell $cells {
-        lassign [location_of $cell] x y
-        dict set near "[expr {$x / $reach}],[expr {$y / $reach}]" 1
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_filler $inst]} continue
-        lassign [location_of $inst] x y
-        set column [expr {$x / $reach}]
-        set row [expr {$y / $reach}]
-        set hit 0
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
-                if {[dict exists $near "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
-                    set hit 1
-                }
-            }
-        }
-        if {$hit} {
-            lappend removed_fill [$inst getName]
-            odb::dbInst_destroy $inst
-        }
+set start_fill 0
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        incr start_fill
     }
 }
+remove_fillers
 
 foreach cell $placed_new {
     lassign [dict get $placed $cell] x y
     $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
     $cell setPlacementStatus PLACED
 }
-clear_fill $placed_new
 global_connect
 
 # Unchanged cells are locked while the new ones are legalized
@@ -787,14 +764,6 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
-set repaired {}
-foreach inst [$block getInsts] {
-    if {[new_cell $inst] && ![dict exists $before_repair $inst]} {
-        lappend repaired $inst
-    }
-}
-clear_fill $repaired
-
 set held {}
 foreach inst [$block getInsts] {
     if {[new_cell $inst]} continue
@@ -894,7 +863,13 @@ puts $file "cells_added    [llength $added]"
 puts $file "cells_removed  [llength $removed]"
 puts $file "cells_moved    [expr {[info exists moved] ? [llength $moved] : 0}]"
 puts $file "nets_rerouted  $rerouted"
-puts $file "fillers_out    [llength $removed_fill]"
+set end_fill 0
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        incr end_fill
+    }
+}
+puts $file "fillers        $start_fill before, $end_fill after"
 foreach line $added {
     puts $file "added    $line"
 }
