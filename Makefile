@@ -354,7 +354,7 @@ OWN_CHECKS = check-clock check-utilization check-feeds scan-sim reset-sim equiva
 # Revision B has no placement, clock tree or global route of its own, so its
 # stage margins cannot be checked; its abstract is held to the release's.
 ifeq ($(LEVEL),lle_eco1)
-OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) check-release-lef
+OWN_CHECKS := $(filter-out check-stage-margins,$(OWN_CHECKS)) check-release-lef check-frozen-list
 endif
 
 signoff-level: $(FINAL)/stage.ok
@@ -378,6 +378,7 @@ ci-layout-level:
 	$(MAKE) check-final
 	$(MAKE) equivalence
 	$(if $(filter lle,$(LEVEL)),$(MAKE) check-release-rtl)
+	$(if $(filter lle_eco1,$(LEVEL)),$(MAKE) check-frozen-list)
 
 # ============================================================================
 # Both levels

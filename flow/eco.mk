@@ -122,3 +122,11 @@ check-release-lef: $(BUILD)/views/$(LEVEL).lef $(BUILD)/released/lle.lef
 
 .PHONY: check-release-lef
 endif
+
+ifeq ($(LEVEL),lle_eco1)
+# The frozen table's exceptions are those of the ECO's change list
+check-frozen-list: $(BUILD)/eco/stage.ok flow/eco_frozen.py
+	$(PYTHON) flow/eco_frozen.py $(BUILD)/eco/changes.txt --check $(SIGNOFF_CONFIG)
+
+.PHONY: check-frozen-list
+endif
