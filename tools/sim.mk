@@ -15,7 +15,7 @@ SIM_MODELS = -v $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_ud
 # run_netlist_sim NETLIST BENCH TOP LOG PLUSARGS: four-state, zero delay;
 # fails on $error or when the bench's last line is not its pass line
 define run_netlist_sim
-	$(POPPY) sim $(SIM_MODELS) $(1) $(2) --top $(3) -DLLE_TOP=$(LEVEL) -nospecify $(5) > $(4) 2>&1 \
+	$(POPPY) sim $(SIM_MODELS) $(1) $(2) --top $(3) -DLLE_TOP=$(RTL_TOP) -nospecify $(5) > $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }
 	grep -q "PASS" $(4) || { tail -20 $(4); exit 1; }
 endef
