@@ -17,7 +17,15 @@ first one to reach 62% utilization, was read by a reviewer who had no part in
 it, with the requirements and a first placement and global route (run R09),
 and gave DR-19 to DR-22. The single-lane derivative ``lle_1lane`` (plan
 section 8) was read the same way before its floorplan was implemented, and
-gave DR-23 to DR-26. The "Covered by" column names the test or run that
+gave DR-23 to DR-26. Revision B, the functional ECO of plan section 9, was
+read before its ECO script was written, by one reviewer who had no part in
+it, and gave DR-27 to DR-30 on the plan. A second reading of the change,
+its ECO plan, both synthesized netlists and a first comparison of the two
+gave DR-31 to DR-35. In that reading a monitor in a scratch copy of the
+testbench matched the count to the transferred beats in every cycle of the
+twelve runs (149 profiles, counts up to 1,018), and no failing case was
+found in the output unit's gate enable, in a read in the update cycle or in
+the timing of the 1.5 mm path from POINTS to the read data. The "Covered by" column names the test or run that
 shows the fix and its result. Runs are recorded in ``runs/``.
 
 2. Findings
@@ -113,6 +121,43 @@ DR-25  low       The plan's latency and overflow figures hold at  Plan section 8
 DR-26  low       The specification kept a 16-bit pix_data with    lle_1lane has an 8-bit pix_data (13 pixel        Sign-off design check of lle_1lane; floorplan
                  [7:0] in use at one lane, the plan an 8-bit      ports); the specification says so                pin window of R17
                  port
+DR-27  high      A count on the calibration unit's gated clock    The count is kept in lle_axis_out, on its own    Bench of lle_eco1: POINTS against the model
+                 misses the last beat: with prof_tready high the  gated clock, whose enable holds prof_tvalid; the after every profile, prof_tready held low over
+                 unit pops beat 511, its buffer empties and its   new flops take leaves of that clock, and a new   beats 505 to 511. The count moved to the
+                 gate stops the edge of the transfer. On the      leaf buffer where the leaves are full            calibration clock fails the bench (sign-off
+                 register unit's clock almost every beat is                                                        fault points_on_calib_clock, run R20). Sign-off
+                 missed. Leaves hold 8 sinks, the fanout limit                                                     equiv compares each register's clock
+DR-28  medium    About 22 new flops on one chain break the chain  The 20 new flops are spread over the clk chains  ECO record R20: chains 749 and 750 flops; make
+                 balance of 747 or 748 flops                      so that they still differ by at most one         check-final and the scan shift simulation of the
+                                                                                                                   final netlist
+DR-29  medium    The estimate left out the read path's cones:     The cones are counted from the two netlists      Comparison report in R20: 523 cone cells and 20
+                 about 350 cells added and 250 removed, not 150   before the goals are set                         flops added, 417 replaced; goals in
+                                                                                                                   signoff/lle_eco1.toml
+DR-30  low       POINTS[10] could never be 1, since the count is  POINTS is [9:0] and bits [31:10] read 0          Interface section 4.2; bench register checks
+                 at most 1,018
+DR-31  high      The first comparison called a register changed   The changed registers are the points that the    Comparison report in R20: access_rdata[0] to [9]
+                 only when its next state differed on 1,024       equivalence check of the two synthesized         refuted, 20 new flops; sign-off equiv of the
+                 random draws. ID and POINTS reach access_rdata   netlists refutes; the draws only confirm that    final netlist against the resynthesized one
+                 on one address in 16,384, so it found none, and  the restructured rest agrees. Each new flop      passes
+                 it fed the new flops' reset from a copy of the   takes its clock and reset from a released flop
+                 core reset's test-mode multiplexer               with the same ones in the new netlist
+DR-32  medium    The patches changed only the RTL: the bench of   A bench patch in eco/ expects ID 4C4C4502 and    Bench of lle_eco1, twelve runs (verification
+                 lle_eco1 still expected ID 4C4C4501 (4 of 12     checks POINTS after every profile                plan section 8)
+                 runs fail on revision B's RTL), and its only
+                 read of 0x0004 came before the first profile
+DR-33  medium    The plan's steps 5 and 6 gave new cells no first Each new cell starts at the mean of the cells it ECO record R20: 0 released cells moved; sign-off
+                 place and legalized repair cells with the lock   joins, flops at their clock leaf; every filler   frozen check (placement, clock_tree)
+                 lifted: flops landed 1.5 mm from their clock,    leaves before legalizing and is put back;
+                 and three buffers moved released cells by up to  released cells stay locked in every
+                 871 um                                           legalization
+DR-34  low       Balancing the chains within one flop makes       Not adopted. The chains are kept within one      ECO record R20: chain links and their lengths;
+                 every chain take a new flop; linked ahead of     flop, as the tester expects, and the long links  scan shift simulation; router with no markers
+                 their nearest members, the flops of chains 6 to  are routed at the shift clock of 40 ns. Moving
+                 14 add links of 385 to 1,260 um                  chain boundaries would rewire released flops
+DR-35  low       make signoff-level runs check-stage-margins,     lle_eco1 leaves check-stage-margins out, and     make signoff-level LEVEL=lle_eco1
+                 which reads placement, clock-tree and            keeps the wire RC correlation
+                 global-route reports that an ECO level does not
+                 have
 ====== ========= ================================================ ================================================ ================================================
 
 DR-11 and DR-12 were not adopted into the locked limits. The cell figure of
