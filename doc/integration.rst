@@ -203,3 +203,30 @@ these inputs, +0.117 ns for ``lle`` and +0.089 ns for ``lle_1lane``. A
 chip that is signed off flat at -40 C with the same SRAM models times
 these paths in the same way. If the kit gains SRAM models at -40 C,
 both levels must be timed again at the fast corner with them.
+
+9. Revision B
+=============
+
+Revision B of ``lle`` (level ``lle_eco1``, release 1.2) replaces release
+1.0 at the chip. It is the released layout with one functional ECO: the
+read-only register POINTS at 0x0004 and ID 0x4C4C4502 (interface section
+4.5). For the chip the changes are as follows.
+
+* No port, pin shape, pin order, outline, clock, mode, timing budget or
+  crossing changes. ``make LEVEL=lle_eco1 check-release-lef`` holds the
+  abstract to release 1.0's: the same outline and every pin shape.
+* Software reads ID to tell the revisions apart. Release 1.x reads 0 at
+  0x0004.
+* The ``clk`` chains hold 749 or 750 flip-flops (chains 0, 1 and 3 hold
+  750), since the 20 new flip-flops are spread over them; chain 15 keeps
+  86. The chains still differ by at most one flip-flop, and ``make
+  LEVEL=lle_eco1 scan-sim`` flushes each with its new length.
+* The Liberty models are rebuilt from the changed layout, so their figures
+  can move by a few picoseconds. The cell keeps the name ``lle``.
+
+Every view of revision B replaces release 1.0's view of the same kind.
+``make LEVEL=lle_eco1 views`` builds them into ``build/eco1/views/`` under
+the level's name (``lle_eco1.gds``, ``lle_eco1.lef``,
+``lle_eco1_MODE_CORNER.lib``, ``lle_eco1_CORNER.spef``,
+``lle_eco1_MODE.sdc`` and ``lle_eco1.v``), with the module, macro and cell
+named ``lle`` as before.

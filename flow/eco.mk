@@ -130,3 +130,13 @@ check-frozen-list: $(BUILD)/eco/stage.ok flow/eco_frozen.py
 
 .PHONY: check-frozen-list
 endif
+
+ifeq ($(LEVEL),lle_eco1)
+# Placement picture of the final layout with the ECO's added cells marked
+eco-picture: $(BUILD)/final/stage.ok scripts/unit_picture.py
+	sed -n 's/^added *\([^ ]*\) .*/\1/p' $(BUILD)/eco/changes.txt | tr -d '\\' > $(BUILD)/eco/added.txt
+	$(PYTHON) scripts/unit_picture.py --def $(FINAL)/$(LEVEL).def $(addprefix --lef ,$(TECH_MACRO_LEFS)) \
+	    --mark $(BUILD)/eco/added.txt --out runs/layout_eco1.png
+
+.PHONY: eco-picture
+endif

@@ -6,7 +6,9 @@
 colour of their unit, other cells grey, and a legend of the units below. Flat synthesis keeps the unit's name
 on registers only, so they stand for their unit. A wrapped level such as
 lle_1lane names its units under an instance prefix (u_lle.). The legend
-lists only the units that have registers in the layout."""
+lists only the units that have registers in the layout. With --mark, the
+cells named in a file are drawn on top as larger black squares, such as the
+cells that an ECO added."""
 
 import argparse
 import re
@@ -44,6 +46,7 @@ GLYPHS = {
 LEGEND_SCALE = 3
 OTHER = (200, 200, 200)
 MACRO = (0, 0, 0)
+MARK = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
 
 
@@ -54,6 +57,7 @@ def parse_args():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--prefix", default="", help="instance prefix of the units, such as u_lle.")
+    parser.add_argument("--mark", type=Path, help="file of instance names to mark, one a line")
     return parser.parse_args()
 
 
@@ -87,8 +91,10 @@ def main():
                     pixels[row - dy][column + dx] = colour
 
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
     counts = {name: 0 for name, _, _ in UNITS}
+    marked = set(args.mark.read_text().split()) if args.mark else set()
+    marks = []
     macros = []
     cells = 0
     for name, master, x, y, orient in pattern.findall(section):
@@ -100,6 +106,8 @@ def main():
             continue
         cells += 1
         name = name.replace("\\", "")
+        if name in marked:
+            marks.append((x, y))
         if args.prefix and name.startswith(args.prefix):
             name = name[len(args.prefix):]
         colour = OTHER
@@ -111,6 +119,10 @@ def main():
         dot(x, y, colour, 2 if colour != OTHER else 1)
     if not cells or not macros:
         sys.exit(f"unit_picture: {args.def_path} has {cells} cells and {len(macros)} macros")
+    if args.mark and len(marks) != len(marked):
+        sys.exit(f"unit_picture: {len(marked)} names to mark, {len(marks)} found in {args.def_path}")
+    for x, y in marks:
+        dot(x, y, MARK, 5)
 
     for master, x, y, orient in macros:
         w, h = sizes[master]
@@ -124,6 +136,8 @@ def main():
 
     # Legend below the die: a swatch and the unit's label for each colour
     present = [(unit, colour, label) for unit, colour, label in UNITS if counts[unit]]
+    if marks:
+        present.append(("marked", MARK, "eco"))
     row_height = 8 * LEGEND_SCALE
     columns = 4
     column_width = width // columns
@@ -146,7 +160,7 @@ def main():
     height = len(pixels)
 
     write_png(args.out, pixels, width, height)
-    legend = ", ".join(f"{unit} {counts[unit]}" for unit, _, _ in present)
+    legend = ", ".join(f"{unit} {counts.get(unit, len(marks))}" for unit, _, _ in present)
     print(f"unit_picture: {args.out} ({width} x {height}), {cells} cells, {len(macros)} macros; registers by unit: {legend}")
 
 
