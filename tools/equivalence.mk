@@ -56,6 +56,24 @@ define compare_synthesis
 	grep "diagnosis" $(1)/eqcheck.out
 endef
 
+# prove_netlists DIR GOLDEN CANDIDATE: the two netlists proved equal with
+# the proofs' job, without hints; only exit 0 passes
+define prove_netlists
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/out
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(TECH_SLOW_LIB_FILES)) --threads $(NUM_CORES) \
+	    -o $(1)/ref.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(1)/ref.v.boxes $(1)/in/boxes.v
+	sed -e 's|@TOP@|$(RTL_TOP)|' -e "s|@LIBS@|$(foreach lib,$(TECH_SLOW_LIB_FILES),'$(lib)',)|" -e "s|,]|]|" \
+	    -e "s|\['in/ref.v', 'in/ref.v.boxes'\]|['in/golden.v', 'in/boxes.v']|" \
+	    -e "s|\['in/netlist.v', 'in/ref.v.boxes'\]|['in/candidate.v', 'in/boxes.v']|" -e "/^hints:/d" \
+	    -e 's|@THREADS@|$(NUM_CORES)|' $(ROOT)/tools/eqcheck_job.yaml > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	tail -1 $(1)/eqcheck.out
+endef
+
 # ============================================================================
 # Release RTL
 # ============================================================================
