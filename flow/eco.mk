@@ -47,8 +47,11 @@ $(RELEASED)/final/stage.ok $(RELEASED)/synth/lle.v:
 # Cones
 # ============================================================================
 # The released and the resynthesized netlists, register by register: the
-# equivalence check names the changed registers, and the script lists their
-# cones and the new registers' cones, and reports what else was restructured.
+# equivalence check names changed registers, and the script adds those that
+# read a new register, lists their cones and the new registers' cones, and
+# reports what else was restructured. The released synthesis with the cones
+# grafted in must then be proved equal to the resynthesized netlist, so no
+# changed register can be missed.
 PATCH_INPUTS = $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v flow/eco_cones.py tools/equivalence.mk
 
 $(STAMPS)/patch: $(RELEASED)/synth/lle.v $(BUILD)/synth/$(LEVEL).v FORCE
@@ -59,7 +62,8 @@ $(BUILD)/patch/patch.tcl: $(STAMPS)/patch
 	$(call compare_synthesis,$(realpath $(BUILD))/patch/compare,$(RELEASED)/synth/lle.v,$(BUILD)/synth/$(LEVEL).v)
 	$(PYTHON) flow/eco_cones.py --old $(RELEASED)/synth/lle.v --new $(BUILD)/synth/$(LEVEL).v \
 	    $(addprefix --lib ,$(TECH_SLOW_LIB_FILES)) --differing $(BUILD)/patch/compare/out/report.json \
-	    --out $@.part --report $(BUILD)/patch/cones.txt
+	    --out $@.part --report $(BUILD)/patch/cones.txt --hybrid $(BUILD)/patch/hybrid.v
+	$(call prove_netlists,$(realpath $(BUILD))/patch/proof,$(BUILD)/synth/$(LEVEL).v,$(BUILD)/patch/hybrid.v)
 	mv $@.part $@
 
 patch: $(BUILD)/patch/patch.tcl
