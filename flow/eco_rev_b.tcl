@@ -359,15 +359,27 @@ proc leaves_of {root} {
     return $leaves
 }
 
+# The mean place of a net's sinks, from the first places of new cells that
+# are not placed yet
 proc sinks_mean {net} {
     set xs 0
     set ys 0
     set count 0
     foreach iterm [loads_of $net] {
-        lassign [location_of [$iterm getInst]] x y
+        set inst [$iterm getInst]
+        if {[dict exists $::placed $inst]} {
+            lassign [dict get $::placed $inst] x y
+        } elseif {[$inst isPlaced]} {
+            lassign [location_of $inst] x y
+        } else {
+            continue
+        }
         incr xs $x
         incr ys $y
         incr count
+    }
+    if {$count == 0} {
+        fail "net [$net getName] has no placed sink"
     }
     return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
@@ -607,6 +619,49 @@ detailed_placement
 dict for {inst status} $held {
     $inst setPlacementStatus $status
 }
+
+# Largest move of a new cell from its first place, for the record
+set largest 0
+set largest_cell ""
+foreach cell $placed_new {
+    set gap [distance [dict get $placed $cell] [location_of $cell]]
+    if {$gap > $largest} {
+        set largest $gap
+        set largest_cell [$cell getName]
+    }
+}
+utl::info FLW 954 "eco_rev_b: largest move of a new cell from its first place [format %.1f [expr {$largest / double($units)}]] um, $largest_cell"
+
+# A new leaf buffer moves to the middle of its flops once they are legal,
+# so that its net stays short and its slew within the clock's limit
+set leaf_buffers {}
+foreach buffer $new_buffers {
+    if {[string match "eco1_clkbuf_leaf_*" [$buffer getName]]} {
+        set xs 0
+        set ys 0
+        set loads [loads_of [[$buffer findITerm X] getNet]]
+        foreach iterm $loads {
+            lassign [location_of [$iterm getInst]] x y
+            incr xs $x
+            incr ys $y
+        }
+        set x [expr {$xs / [llength $loads]}]
+        set y [expr {$ys / [llength $loads]}]
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        dict set leaf_buffers $buffer 1
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $leaf_buffers $inst]} continue
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $held {
+    $inst setPlacementStatus $status
+}
 check_placement
 
 # ============================================================================
@@ -751,6 +806,14 @@ foreach net [$block getNets] {
     }
 }
 
+# Released cells are also locked through the repair, whose placement of a
+# new buffer otherwise nudged a held neighbour by a site.
+set held {}
+foreach inst [$block getInsts] {
+    if {[new_cell $inst]} continue
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $out/repair_before.rpt
 report_worst_slack -min -digits 3 >> $out/repair_before.rpt
@@ -758,21 +821,15 @@ repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -max -digits 3 > $out/repair_after.rpt
 report_worst_slack -min -digits 3 >> $out/repair_after.rpt
+detailed_placement
+dict for {inst status} $held {
+    $inst setPlacementStatus $status
+}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {[new_cell $inst]} continue
-    dict set held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst status} $held {
-    $inst setPlacementStatus $status
 }
 
 # ============================================================================
