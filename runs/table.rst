@@ -28,7 +28,9 @@ kept (commit a7f4c67). R18 is the clean run of both levels from commit
 6d4b07b; its rows give the sign-off figures of each level, ``lle``'s being
 those of R15 on the same layout. R19 is the release run of 1.1, ``make
 signoff`` of both levels from a clean clone of commit 482efb9, with the
-same two layouts; both levels passed sign-off.
+same two layouts; both levels passed sign-off. R20 is the functional ECO of
+revision B (``lle_eco1``) on R15's layout, with the resynthesis of the
+patched RTL, the ECO stage and sign-off runs of it with ``--only``.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -82,6 +84,9 @@ R18    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,
 R18    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
 R19    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
 R19    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R20    synthesis  --     --       --       --       --       --       104,792 1,435,829 --
+R20    eco, final +0.295 0        +0.304   +0.130   --       0        --      1,748,819 0.619
+R20    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,748,819 0.619
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and
