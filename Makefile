@@ -368,7 +368,7 @@ signoff-level: $(FINAL)/stage.ok
 # netlist still equals release 1.0's RTL
 ci-level: ci-function-level ci-layout-level
 
-ci-function-level:
+ci-function-level: $(if $(filter lle_eco1,$(LEVEL)),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-layout-level:
@@ -404,7 +404,7 @@ ci:
 
 final-lle final-lle_1lane final-lle_eco1: final-%:
 	@mkdir -p $(LEVEL_LOGS)
-	$(MAKE) --no-print-directory LEVEL=$* final > $(LEVEL_LOGS)/final-$*.log 2>&1 || { tail -40 $(LEVEL_LOGS)/final-$*.log; exit 1; }
+	$(MAKE) --no-print-directory -j 1 LEVEL=$* final > $(LEVEL_LOGS)/final-$*.log 2>&1 || { tail -40 $(LEVEL_LOGS)/final-$*.log; exit 1; }
 
 $(filter-out final-%,$(LEVEL_TARGETS)):
 	@mkdir -p $(LEVEL_LOGS)
