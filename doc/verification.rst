@@ -417,3 +417,226 @@ subpixel offset lies within that error of a rounding step, and the runs
 of the mutant check met no such column. The better test, a case that the model
 searches for a column whose output changes under the mutated constant, was
 not written; the mutant stays open.
+
+8. Revision B
+=============
+
+Revision B of ``lle`` adds the read-only register POINTS at 0x0004 and
+changes ID to 0x4C4C4502. POINTS holds the number of columns with a point
+in the last profile whose last beat was transferred, so it can reach 1,018
+at most (columns 3 to 1,020). The testbench, model and cases of revision B
+are the released ones with the patches of ``eco/`` applied in
+``build/eco1/src``, and the twelve simulations of the design description
+run at two lanes only. No case was added or regenerated.
+
+8.1 Expected value
+------------------
+
+The testbench takes the count of each profile from the expected beats it
+already loads, as the columns whose X field is not 16'h8000. The model
+gives the same count with ``profile_points(beats)``, and ``Block.points``
+follows it through profiles, skipped and dropped frames and resets.
+
+The testbench keeps a list of the steps that the register must take, and
+every read of POINTS is judged against that list. The steps are listed
+below.
+
+================================ ==================================== ======
+Event                            Step                                 Value
+================================ ==================================== ======
+Transfer of a profile's beat 511 Rising ``clk`` edge of the transfer   count
+Core reset                       Third rising ``clk`` edge after        0
+                                 ``rst_n`` falls (first edge in
+                                 test mode)
+Register-port reset, skipped or  None                                  --
+dropped frame, cut profile
+================================ ==================================== ======
+
+A read may return the value held when ``reg_req`` rose or the value of any
+step up to the rise of ``reg_ack``. A step on the same edge as either end
+counts as inside the read. Every step must be read before the next step
+and before the run ends, otherwise the run fails. A step that a core
+reset follows within its first two edges is excused, because no read can
+see it.
+
+8.2 Reads in each run
+---------------------
+
+Ten runs read POINTS whenever the port is free after a step, through one
+process of the testbench. The other four time their own register accesses
+against a reset, so POINTS is read at fixed points after those accesses.
+Every run also reads POINTS after the last profile, beside PROFILES. The
+table below gives the reads of each run and how many of them spanned an
+update, from the sign-off run of section 8.4.
+
+============= ================================================ ===== ======
+Run           Reads of POINTS                                  Reads Across
+============= ================================================ ===== ======
+workload      After each profile, ``prof_tready`` high         5     0
+stalls        After each profile and after the core reset      8     0
+              between the two cases
+overflow      After each profile, after the skipped frame B,   118   12
+              during the hold after beat 505 of D, at the end
+              of each trial, and the last-beat trials of 8.3
+registers     Reset value, after a write to POINTS at reset,   11    0
+              after each profile (F4 gives 0 after F2's 194),
+              after writes of 0 and all ones while it holds
+              1,007
+config        After each profile                               6     0
+calib         After each profile and after ``reg_rst_n``       4     0
+              during a window write
+rows8,        After each profile                               4, 1  0
+rows1024
+markers       After each profile and after each dropped frame  19    0
+core_reset    After F0, after the run's own read that spans    8     0
+              each of the three resets (0), after F5, and in
+              each check after a reset
+reg_reset     After each of the 70 and 24 ``reg_rst_n``        121   0
+              points and the 24 releases, after the run's own
+              reads, then whenever the port is free
+both_resets   After each profile, after each of the 12 resets  26    0
+              during a transfer, in each reset-value check,
+              and in test mode right after the release
+reset_calib   After each reset (0), before the pairs in use    100   0
+              are read, and after each frame G
+stall_regport After each profile, and during the stall while   6     0
+              F2 to F6 are skipped
+============= ================================================ ===== ======
+
+The reads that fit in between add one access of about six ``reg_clk``
+cycles to the runs that use the port. All the checks of release 1.1 still
+pass. Two figures that the runs print moved with the shifted
+``reg_clk`` phase: reg_reset's written register kept the old value after 9
+points and took the new one after 61 (8 and 62 before), and stalls held a
+beat in 2,483 of 10,761 low ``prof_tready`` cycles (2,469 of 10,736).
+
+8.3 New checks
+--------------
+
+The checks below were added for revision B. Each run passed with them in
+the sign-off run of section 8.4.
+
+=================================================== ===================== =========================
+Check                                               Run                   Result
+=================================================== ===================== =========================
+ID reads 0x4C4C4502                                 registers,            pass
+                                                    core_reset,
+                                                    both_resets,
+                                                    reg_reset
+POINTS reads 0 after reset, writes to it are        registers             pass
+ignored, and no undefined address shows it while
+it holds 1,007
+Profile with no point after one with points         overflow (Y, 0 after  pass
+                                                    X's 360), registers
+                                                    (F4, 0 after 194)
+Profile with 1,018 points                           core_reset (F4, F5),  pass
+                                                    markers (frames 8,
+                                                    10, 12), reset_calib
+                                                    (G)
+Skipped frame leaves POINTS unchanged               overflow (B and the   pass
+                                                    skipped Y),
+                                                    stall_regport
+                                                    (F2 to F6)
+Dropped frame leaves POINTS unchanged               markers               pass
+``prof_tready`` low across beats 505 to 511, POINTS overflow              pass, old count until
+read before and after the last beat                                       the transfer
+Read across the transfer of beat 511, released 4 to overflow              old or new, see below
+13 cycles after ``reg_req`` rose; a read whose
+``reg_req`` rises after it returns the new count
+Core reset in a profile: 0 after it, the next whole core_reset (beat      pass
+profile's count after that profile                  100), reset_calib
+                                                    (near beat 460),
+                                                    overflow (beat 511
+                                                    held)
+First read after a core reset returns 0             every run with a core pass
+                                                    reset
+First read after ``reg_rst_n`` alone returns the    reg_reset, calib      pass
+unchanged value
+=================================================== ===================== =========================
+
+In the last-beat trials X and Y of case overflow follow a core reset.
+``prof_tready`` goes low after beat 504 and again after beat 510, and
+POINTS is read in both holds, where it must still hold the old count.
+Beat 511 is then released k cycles after a read of POINTS raised
+``reg_req``, and the trial fails if the transfer does not fall between the
+rise of ``reg_req`` and the rise of ``reg_ack``. X takes POINTS from 0 to
+360 and Y from 360 to 0. Over k = 4 to 13 the reads returned the new count
+for k = 4 to 9 and the old count for k = 10 to 13 in each of the five
+trials, so the core performs the read 10 cycles after ``reg_req`` rises in
+this run, and the release at k = 9 or 10 puts the update in that cycle.
+A sixth trial holds X's beat 511 until the next trial's core reset, after
+which POINTS reads 0 and X's whole profile gives 360.
+
+8.4 Results
+-----------
+
+The sign-off command ran design, bench and coverage on revision B at two
+lanes in 1 min 51 s, the bench's build included (105 s for the bench
+check, against 118 s before the change). The simulations are listed below.
+
+============================================= ====== ========= ======
+Simulation                                    Result Cycles    Time
+============================================= ====== ========= ======
+workload                                      pass   54,594    0.4 s
+stalls                                        pass   99,194    1.0 s
+overflow, stall_regport                       pass   440,204   3.1 s
+registers                                     pass   85,276    0.8 s
+config                                        pass   59,205    0.5 s
+calib                                         pass   243,274   1.6 s
+rows8                                         pass   19,269    0.2 s
+rows1024                                      pass   525,634   4.8 s
+markers                                       pass   189,064   1.5 s
+core_reset, reset_calib                       pass   1,222,138 7.7 s
+reg_reset                                     pass   54,597    0.6 s
+both_resets                                   pass   59,941    0.6 s
+============================================= ====== ========= ======
+
+The twelve simulations took 22.9 s together. overflow grew from 176,994 to
+239,504 cycles with the last-beat trials, and the other runs by at most
+4,749 cycles. The model's self-checks pass (23 checks), two of them new:
+POINTS of a profile and of the block, and that the cases hold a profile
+with 0 and one with 1,018.
+
+The coverage and mutant checks of the command gave the figures below.
+
+============================ =============================== ==================
+Check                        Result                          Bar
+============================ =============================== ==================
+Coverage, lines              100%, 1,032 of 1,032            90%
+Coverage, branches           100%, 328 of 328                90%
+Mutants, all                 93.3%, 28 of 30                 85%
+Mutants, control             95.0%, 19 of 20                 70%
+============================ =============================== ==================
+
+The survivors of the draw are those of release 1.0 at two lanes: mutant 2
+(``busy`` of the candidate table, section 7.3), and 29 and 91 of the
+ranking's held start (section 7.2). None of the 50 drawn mutants lies in
+the logic of POINTS, so further draws were made for review, listed below.
+
+========================= ============ ============ =========================
+Draw                      All          Control      Mutants in POINTS logic
+========================= ============ ============ =========================
+Seed 1 (sign-off)         28 of 30     19 of 20     none
+Seed 2                    29 of 30     17 of 20     none
+Seed 3                    27 of 30     16 of 20     one, caught by rows8
+========================= ============ ============ =========================
+
+8.5 Not covered
+---------------
+
+The items below remain open.
+
+* POINTS is checked at two lanes only, because revision B exists only for
+  ``lle``.
+* The overflow run has no slip of ``reg_clk``, so the reads across the
+  update meet one phase of ``reg_clk`` against ``clk``. No other read
+  spanned an update.
+* Consecutive profiles with the same count (core_reset F4 and F5, markers
+  frames 8 to 12, competing's last two frames) would not show a missed
+  update between them. Every run has other updates that change the count.
+* Survivors of seeds 2 and 3 are not answered, because none lies in the
+  logic of revision B: clock-gate enables and ``busy`` terms of the
+  filters, candidate table and calibration, ``abort_pending`` and
+  ``pair_good`` of the pixel input, and CALMODE copied from the shadow set
+  in every cycle (seed 3, mutant 90), which no run shows because CALMODE is
+  never written without a commit before the next ``pix_sof``.

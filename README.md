@@ -6,23 +6,27 @@ pixel readout, finds the subpixel centre of the laser line in every column
 with Gaussian-derivative filters and a Hessian ridge solver, picks one point
 per column after each frame with a greedy path cost, and sends 1,024
 calibrated (X, Z) points per frame on a 64-bit AXI4-Stream. It is hardened on
-IHP SG13G2 at 125 MHz as two levels from the same RTL, each with 13 SRAM
-macros:
+IHP SG13G2 at 125 MHz with 13 SRAM macros, as three levels:
 
-| Level | Pixels per cycle | Cells | Die |
-|---|---|---|---|
-| `lle` (release 1.0, unchanged in 1.1) | 2 | 105,018 | 2,869.44 x 1,912.68 um, 5.488 mm2 |
-| `lle_1lane` (new in 1.1) | 1 | 67,831 | 2,614.08 x 1,742.58 um, 4.555 mm2 |
+| Level | Release | Pixels per cycle | Cells | Die |
+|---|---|---|---|---|
+| `lle` | 1.0, unchanged since | 2 | 105,018 | 2,869.44 x 1,912.68 um, 5.488 mm2 |
+| `lle_1lane` | 1.1, unchanged since | 1 | 67,831 | 2,614.08 x 1,742.58 um, 4.555 mm2 |
+| `lle_eco1` | 1.2: revision B of `lle` by functional ECO | 2 | 104,792 resynthesized; layout of `lle` with 581 cells added and 232 removed | that of `lle` |
 
-![Final layout of lle](runs/layout.png)
+Revision B adds the read-only register POINTS (0x0004), the number of
+columns with a point in the last profile sent, and reads ID 0x4C4C4502
+(interface section 4.5). It is made on the released layout of `lle`, and
+its views replace `lle`'s at the chip.
 
-![Final layout of lle_1lane](runs/layout_1lane.png)
+![Final layout of revision B, the ECO's cells in black](runs/layout_eco1.png)
 
-The pictures show the final layouts of run R19, whose DEFs equal R17's and
-R18's. In `lle` the six row-buffer SRAMs stand along the north edge with the pixel and clock pins in
-their gap. In `lle_1lane` they stand in two rows of three whose pin edges
-face each other across a band of logic, with the clock and pixel pins east
-of them (plan section 8).
+The picture shows the final layout of revision B (run R20): the six
+row-buffer SRAMs along the north edge, registers coloured by unit, and the
+cells that the ECO added in black, at the register file in the centre and
+the output unit in the south-east. The final layouts of `lle` and
+`lle_1lane` are in [runs/layout.png](runs/layout.png) and
+[runs/layout_1lane.png](runs/layout_1lane.png).
 
 ## Status
 
@@ -116,6 +120,7 @@ to `u_regs.access_rdata[10]`, and clock group `clk` keeps +20.972 ns.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (tops `lle` and `lle_1lane`) |
+| `eco/` | Revision B as patches of the RTL, bench and model, and the fault patch of its sign-off |
 | `tb/` | Self-checking top-level testbench (fourteen runs in twelve simulations), at two lanes or, under `LLE_1LANE`, one |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/cases/` | Generated stimulus and expected profiles, one-lane cases in `lanes1/` |
@@ -133,21 +138,30 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's self-checks and then both levels side by side, each
-logging to `build/logs/`: `signoff run --only
-lock,design,bench,coverage,mutants`, the flow at full size from synthesis to
-the final routed database, the comparison of the final slack and limits
-with `signoff/pending`, `signoff run --early` on the placed DEF, the
-floorplan and scan check of the final DEF, the equivalence proof of the
+It runs the model's self-checks and then the levels side by side, each
+logging to `build/logs/`. For `lle` and `lle_1lane` it runs `signoff run
+--only lock,design,bench,coverage,mutants`, the flow at full size from
+synthesis to the final routed database, the comparison of the final slack
+and limits with `signoff/pending`, `signoff run --early` on the placed DEF,
+the floorplan and scan check of the final DEF, the equivalence proof of the
 final netlist against the RTL, and for `lle` the proof that its netlist
-still equals the RTL of release 1.0 (`make check-release-rtl`). `make
-signoff` rebuilds both levels, runs the project's own checks of each final
-layout (clock tree, utilization, feed points, scan shift, four-state reset,
-equivalence, views, SRAM inputs, reset paths, wire RC correlation and stage
-margins) and the full `signoff run` of each level, and fails where any of
-them misses; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Any single
-target takes `LEVEL=lle_1lane` for the derivative (`lle` is the default),
-for example `make LEVEL=lle_1lane views`.
+still equals the RTL of release 1.0 (`make check-release-rtl`). For
+`lle_eco1` it runs the same sign-off checks of its patched sources beside
+them, and once `lle`'s layout is built, the ECO stage through detailed
+routing, the pending, early (on the ECO's DEF), floorplan and scan, and
+equivalence checks, and the check of the frozen table's exceptions.
+
+`make signoff` builds `lle` and `lle_1lane`, then runs the three levels
+side by side: the ECO of `lle_eco1` on `lle`'s database, the project's own
+checks of each final layout (clock tree, utilization, feed points, scan
+shift, four-state reset, equivalence, views, SRAM inputs, reset paths, wire
+RC correlation, stage margins, and for `lle_eco1` the released abstract and
+the frozen exceptions) and the full `signoff run` of each level, and fails
+where any of them misses; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. Any single target takes `LEVEL=lle_1lane` or
+`LEVEL=lle_eco1` (`lle` is the default), for example `make LEVEL=lle_eco1
+views`. Revision B's sources are the released ones with the patches of
+`eco/` applied in `build/eco1/src` (`make LEVEL=lle_eco1 eco-source`).
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
 (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD with
