@@ -556,37 +556,49 @@ last beat, since those gates close before it is transferred.
 
 The patched copy is synthesized with the unchanged synthesis script. A
 script compares the resynthesized netlist with the released synthesis
-register by register (names match, gate and net names do not), and lists
-the new registers and the registers whose next-state function changed. It
-also reports how much of the resynthesized netlist outside those cones has
-no structural equal in the released synthesis, since such restructuring
-falls to the equivalence proof of the final netlist. Only the cones of the
-new and changed registers are copied into the database, from the
-resynthesized netlist. Their inputs are joined to the nets of the existing
-registers, ports and macros of the same name, and the old gates that are
-left without a load are swept.
+register by register (names match, gate and net names do not). The changed
+registers are the points that the equivalence check of the two netlists
+refutes, together with every register whose new cone reads a new
+register. The script also reports how much of the resynthesized netlist
+outside those cones has no structural equal in the released synthesis,
+since such restructuring falls to the equivalence proofs. Only the cones of
+the new and changed registers are taken, from the resynthesized netlist.
+Grafted into the released synthesis, they must first give a netlist that
+is proved equal to the resynthesized one, so no changed register can be
+missed.
 
 The database steps are as follows.
 
-1. The released final database is read, and the fillers in a window around
-   each site of the change are removed.
-2. The cones are copied in. Every new flop is the scan twin of its
-   synthesized cell, with its reset and scan enable taken from the nets of
-   its unit's other flops.
+1. The released final database is read.
+2. The cones are copied in, and their inputs are joined to the nets of the
+   released registers, ports and macros of the same name. Every new flop
+   is the scan twin of its synthesized cell. The old gates left without a
+   load are swept.
 3. Each new flop is clocked from a leaf of the output unit's gated clock
-   that has a free place under the fanout limit of 8, or from a new leaf
-   buffer of the tree's leaf size, driven from the same branch.
-4. The new flops are spread over the ``clk`` chains so that the chains still
-   differ by at most one flop. Each is linked in ahead of the chain flop
-   nearest to it.
-5. Every unchanged cell is locked, the new cells are placed by the detailed
-   placer, and the lock is lifted.
-6. The changed nets are routed incrementally, antennas are repaired, timing
-   is repaired on new cells alone, and the fillers are put back.
-7. The database, DEF, netlist and GDS are written.
+   with a free place under the fanout limit of 8, the leaves nearest the
+   unit's own flops first, or from a new leaf buffer of the tree's leaf
+   size on the nearest branch with room. Its reset and scan enable come
+   from the nearest net of the same tree with a free place, or from a new
+   buffer of that net's driver size.
+4. Each new cell starts at the mean of the placed cells it connects to, a
+   flop at the mean of its leaf's sinks. Every filler leaves, every
+   released cell is locked, and the new cells are legalized. A new leaf
+   buffer is then centred on its flops.
+5. The new flops are spread over the ``clk`` chains so that the chains
+   still differ by at most one flop. Each is linked in ahead of the chain
+   flop nearest to it.
+6. Timing is repaired on the new cells alone, with every released cell
+   held and locked and every net that reaches no new cell held.
+7. The nets whose pins changed lose their wires and are routed
+   incrementally, antennas are repaired, and the fillers are put back,
+   which gives the released fillers wherever nothing changed.
+8. The database, DEF, netlist and GDS are written, with a list of the
+   cells added, removed and moved and of the chain links.
 
 The [frozen] table of the sign-off configuration starts from the released
 database and keeps ports, pins, pin order, outline, placement and clock
-tree, with the added flops, the new leaf buffers and the removed cells
-listed as exceptions. Goals bound the cells added, removed and moved and the
-nets rerouted.
+tree, with the added flops, the new leaf buffer and the removed cells
+listed as exceptions, which ``make`` holds to the ECO's change list. Goals
+bound the cells added, removed, resized and moved and the nets rerouted.
+The project's own check of stage margins does not apply to this level,
+which has no placement, clock tree or global route of its own.
