@@ -14,6 +14,10 @@ minutes, its routing of the changed nets a few seconds. The figures below
 are from that stage and from sign-off runs of ``lle_eco1`` with ``--only``
 on its layout; the whole sign-off run is recorded in R21.
 
+The final DEF of revision B has sha256 d53c757a. Three builds from empty
+build folders gave it byte for byte: the working tree's, a CI run's and the
+release run's (R21).
+
 1. Comparison of the netlists
 =============================
 
