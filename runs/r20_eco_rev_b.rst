@@ -117,7 +117,31 @@ well inside the 40 ns shift period. Before repair the new cells had
 -10.8 ns of setup slack on placement estimates, on the unbuffered POINTS
 nets from the output unit to the register file; repair of the new cells
 alone, with every released cell and net held, brought it to +0.258 ns.
-4. What failed on the way
+4. The count on the wrong clock
+===============================
+
+The fault patch ``eco/faults/points_on_calib_clock.patch`` clocks the
+count's flops from the calibration unit's gated clock, as DR-27 warned
+against. One bench run of that copy through the sign-off command (``--only
+bench``) failed every simulation, each on POINTS reading 0 after the first
+profile. The same check on the correct copy passed 16 of 16 items.
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed, 88 s
+     fail run/test=workload: ... POINTS after the last beat of frame 0:
+          POINTS reads 0 (00000000), expected 977
+     fail run/test=rows1024: ... rows1024: POINTS reads 0 (00000000),
+          expected 1014
+     fail run/test=markers: ... POINTS after the last beat of frame 0:
+          POINTS reads 0 (00000000), expected 1010
+
+The calibration unit's gate closes once its buffer is empty, before the
+output unit transfers the last beat, so the update edge never reaches the
+flops. The fault stands in the sign-off configuration of ``lle_eco1``, so
+every whole run plants it again.
+
+5. What failed on the way
 =========================
 
 Each failure below stopped a run of the ECO stage and was fixed in the
