@@ -386,7 +386,8 @@ ci-layout-level:
 # The two levels run side by side, each with its log in build/. Within a
 # level every step runs in turn: the flow's targets must not overlap.
 # Revision B starts from lle's final database, so lle's layout is built
-# first; the three levels' own steps then run side by side.
+# first. The levels' own steps then run two at a time: three whole sign-off
+# runs side by side needed more than the machine's 47 GB (run R21).
 LEVELS = lle lle_1lane lle_eco1
 LEVEL_LOGS = $(ROOT)/build/logs
 LEVEL_TARGETS = $(foreach step,signoff ci ci-function ci-layout final,$(addprefix $(step)-,$(LEVELS)))
@@ -395,7 +396,7 @@ LEVEL_TARGETS = $(foreach step,signoff ci ci-function ci-layout final,$(addprefi
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 final-lle final-lle_1lane
-	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory -j 2 signoff-lle_eco1 signoff-lle_1lane signoff-lle
 
 ci:
 	$(PYTHON) model/test_model.py
