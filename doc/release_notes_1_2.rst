@@ -19,7 +19,13 @@ the chip (integration notes, section 9). ``lle`` and ``lle_1lane`` stay as
 released: ``make`` still rebuilds ``lle``'s final DEF (sha256 47b9eb5c) and
 ``lle_1lane``'s (f993a12e).
 
-@SIGNOFF@
+Release 1.2 is built and signed off by run R21, ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of commit ef1a33b with an empty
+``build/`` (record ``runs/r21_release_1_2.rst``). ``lle_eco1`` ended in SIGNOFF PASS (30 checks, DRC with the full deck included), with every own check passing. In the
+same run ``lle_1lane`` passed again, and ``lle``'s whole run was killed by
+the machine's memory limit after 15 checks had passed; its remaining
+checks then passed with ``--only`` (all eleven: gatesim, mutants, rtl, routing, power, ir, lvs and the timing checks), but DRC, goals and record were not run again. Its final DEF is that of
+release 1.0, which R19 signed off.
 
 2. The change
 =============
@@ -76,4 +82,11 @@ each on POINTS reading 0 after its first profile.
 5. Open items
 =============
 
-@OPEN@
+* ``signoff run --release`` was not run on ``lle_eco1``.
+* The stage margins are not checked on ``lle_eco1``, which has no
+  placement, clock tree or global route of its own.
+* ``make signoff`` now runs two levels at a time, since three whole runs
+  side by side ran out of memory in R21; a clean run of the three levels in
+  that order has not been made.
+* The surviving mutants of release 1.0 remain (verification plan, sections
+  7 and 8.5).

@@ -41,3 +41,24 @@ lle_1lane,setup_slack_ns,0.413438
 lle_1lane,synth_cells,67831
 lle_1lane,timed_endpoints,34242
 lle_1lane,wire_length_um,3.90688e+06
+lle_eco1,bench_cycles,54594
+lle_eco1,bench_lanes,2
+lle_eco1,bench_latency_cycles,563
+lle_eco1,bench_overflow_hold_cycles,3069
+lle_eco1,bench_profile_cycles,10752
+lle_eco1,bench_roi_rows,20
+lle_eco1,cell_area_um2,1.74882e+06
+lle_eco1,core_area_um2,5.38514e+06
+lle_eco1,die_area_um2,5.48832e+06
+lle_eco1,die_aspect,1.50022
+lle_eco1,excepted_endpoints,2998
+lle_eco1,exceptions,10
+lle_eco1,hold_slack_ns,0.116809
+lle_eco1,max_delays_ns,8
+lle_eco1,period_ns,8
+lle_eco1,power_mw,93.3341
+lle_eco1,profile_rate_ratio,1
+lle_eco1,setup_slack_ns,0.295942
+lle_eco1,synth_cells,104792
+lle_eco1,timed_endpoints,48111
+lle_eco1,wire_length_um,5.36017e+06

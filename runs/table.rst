@@ -30,7 +30,9 @@ those of R15 on the same layout. R19 is the release run of 1.1, ``make
 signoff`` of both levels from a clean clone of commit 482efb9, with the
 same two layouts; both levels passed sign-off. R20 is the functional ECO of
 revision B (``lle_eco1``) on R15's layout, with the resynthesis of the
-patched RTL, the ECO stage and sign-off runs of it with ``--only``.
+patched RTL, the ECO stage and sign-off runs of it with ``--only``. R21 is
+the release run of 1.2 from a clean clone of commit ef1a33b; its ``lle``
+run was killed for memory and gives no row.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -87,6 +89,8 @@ R19    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,
 R20    synthesis  --     --       --       --       --       --       104,792 1,435,829 --
 R20    eco, final +0.295 0        +0.304   +0.130   --       0        --      1,748,819 0.619
 R20    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,748,819 0.619
+R21    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
+R21    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and

@@ -30,90 +30,90 @@ the output unit in the south-east. The final layouts of `lle` and
 
 ## Status
 
-**Release 1.1 is signed off: commit 482efb9, run R19.** `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 482efb9 with an empty
-`build/` built both levels side by side and ended in SIGNOFF PASS for
-`lle_1lane` and for `lle` (29 checks passed each, DRC with the full deck
-included), with every own check passing on both and the make target
-exiting 0 (2026-12-24 23:15 to 2026-12-25 02:20 UTC). `lle`'s final DEF is
-byte for byte that of release 1.0 (sha256 47b9eb5c), and `lle_1lane`'s that
-of R17 (f993a12e). The release notes are in
-[doc/release_notes_1_1.rst](doc/release_notes_1_1.rst) and the run record
-in [runs/r19_release_1_1.rst](runs/r19_release_1_1.rst). Figures below name
-their run; CI passed on a clean clone of commit 482efb9 in 20 min 26 s.
-Later commits change only records and documents.
+**Release 1.2, revision B of `lle` (`lle_eco1`), is signed off in run R21: SIGNOFF PASS with 30 checks, every own check passing.** The
+release run R21 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+commit ef1a33b with an empty `build/`, which built all three levels and ran
+their own checks and whole sign-off runs side by side (run record
+[runs/r21_release_1_2.rst](runs/r21_release_1_2.rst), release notes
+[doc/release_notes_1_2.rst](doc/release_notes_1_2.rst)). The ECO is
+recorded in [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst). CI passed on
+a clean clone of commit ef1a33b in 42 min 35 s; later commits change only
+records, documents and the order in which `make signoff` runs the levels.
 
 Closed:
-- `lle` is unchanged: its two-lane netlist is byte for byte that of release
-  1.0 and proved equal to the 1.0 RTL (`make check-release-rtl`, also in
-  CI), and its clean builds give the final DEF of R15.
-- `LANES` = 1 works. The candidate table was correct at one lane; the fault
-  was the 16-bit `pix_data` port at every lane count. The derivative
-  `lle_1lane` has its own top, design description, sign-off configuration,
-  locked limits and views, and all twelve bench runs pass at one lane
-  (latency 564 cycles, profile_rate_ratio 1.0, overflow bound 6,653 cycles).
-- 67,831 cells against the estimate of about 67,000.
-- Floorplan of `lle_1lane` from the same generator: row buffers in two rows
-  of three, 62.0% utilization in 4.555 mm2 at aspect 1.500; `lle`'s
-  floorplan output byte-identical. Outline goal of 4.6 mm2 joined at the
-  derivative's RTL freeze.
-- Design review of the derivative before its floorplan: DR-23 to DR-26 in
-  [doc/design_review.rst](doc/design_review.rst), each covered.
-- Both owed results hold on the derivative's layout with `lle`'s set-up
-  unchanged: RC fit -1.52%, 96.6%, 100 ps; stage margin errors 144, 70 and
-  64 ps.
-- Release 1.0 of `lle` (commit 9e5f606, run R15) stays signed off.
-- The timing views are written one corner a session, and `make
-  check-views` now holds the fast models to flat timing at the fast corner
-  as well (setup, hold, late and early clock-to-output, within 20 ps); the
-  slow model given as the fast one fails it on every arc.
+- Revision B: POINTS and ID 0x4C4C4502, specified in interface section 4.5,
+  kept as patches in `eco/` on a copy of the released sources; `lle` and
+  `lle_1lane` rebuild to their released DEFs (47b9eb5c, f993a12e) in R21.
+- The ECO: 523 cone cells and 20 flops taken from the resynthesized
+  netlist, whose grafted netlist is proved equal to it; 581 cells added,
+  232 removed, 0 resized, 0 moved, 1,506 nets rerouted, each within its
+  goal; setup, hold, insertion and skew those of release 1.0; frozen check
+  7 of 7. Chains of 749 or 750 flops.
+- The count on the calibration unit's clock fails every bench simulation
+  (fault in the sign-off configuration, DR-27).
+- Review of revision B: DR-27 to DR-35 in
+  [doc/design_review.rst](doc/design_review.rst).
+- Releases 1.0 (`lle`, R15) and 1.1 (`lle_1lane`, R19) stay signed off;
+  their notes are [doc/release_notes.rst](doc/release_notes.rst) and
+  [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst).
+- `lle_1lane`: SIGNOFF PASS again in R21 (28 checks, DRC with the full
+  deck included; lock read N/A in the clone and passes from the checkout).
+- Both owed results hold on revision B's layout with `lle`'s set-up: RC fit
+  -2.78%, 96.3% of 5,178 nets, 129 ps.
+- Corrections of 1.1: `lle`'s shift setup slack is +2.558 ns, on the
+  max-delay path from `rst_n` to the recovery check of `u_regs.ke0[7]`;
+  DR-24 states R17's 3 tracks of overflow; the one-lane unit picture lists
+  only units present. The SRAMs' fast models at -55 C are described in plan
+  section 4.1 and integration notes section 8.
 
 Open:
-- The placement margin holds on the derivative with 6 ps to spare (error
-  144 ps against 150); placement reads 0.27 ns pessimistic there against
-  0.13 ns on `lle`.
-- Surviving mutants: at one lane five control mutants and one of all
-  modules, explained in the verification plan, section 7 (two of the
-  candidate table's collision rule that the kit's SRAM model cannot show,
-  one start that no port sequence reaches, two clock gates held open, and
-  the last vectoring CORDIC angle constant, section 7.4, whose targeted
-  test was not written); at two lanes the three of release 1.0. None is proved equivalent by a tool.
-- The sign-off RTL comparison rests 1,446 of 27,179 compare points of
-  `lle_1lane` (2,249 of 37,220 of `lle`) on random simulation; the
-  project's own proof covers the final netlists.
-- `signoff run --release` was not run; DRC did not check density, and DRC
-  and LVS treat the SRAMs as black boxes.
+- `lle` in R21: the machine's memory ran out with three whole runs side by
+  side, and the kernel killed `lle`'s run after 15 checks had passed. The
+  remaining checks passed with `--only` on the same build, but DRC, goals
+  and record were not run again, so R21 gives no verdict for `lle`; its
+  final DEF is that of release 1.0, signed off in R15 and R19. The issue's
+  target of one clean `make signoff` with SIGNOFF PASS at all three levels
+  is therefore still open. `make signoff` now runs two levels at a time.
+- `signoff run --release` was not run on `lle_eco1`: the three whole runs
+  of R21 already filled the machine's memory, and a release run after them
+  would not have ended within this session.
+- The ECO's stage margins are not checked: the level has no placement,
+  clock tree or global route of its own (DR-35).
+- Surviving mutants: the three of release 1.0 at two lanes (none in the new
+  logic), and those of release 1.1 at one lane (verification plan, sections
+  7 and 8.5). None is proved equivalent by a tool.
+- The sign-off RTL comparison rests 2,256 of 37,280 compare points of
+  `lle_eco1` on random simulation; the project's own proof covers the
+  final netlist.
+- DRC did not check density, and DRC and LVS treat the SRAMs as black boxes.
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-run R19, `make signoff` from a clean clone of commit 482efb9 on 2026-12-24
-and 25, which built both levels side by side (run record
-[runs/r19_release_1_1.rst](runs/r19_release_1_1.rst)). The shift setup
-slack of `lle`, +2.558 ns, belongs to the 8 ns max-delay path from `rst_n`
-to the recovery check of `u_regs.ke0[7]`. The setup checks alone keep at
-least +2.624 ns, on the max-delay crossing from `u_regport.access_addr[10]`
-to `u_regs.access_rdata[10]`, and clock group `clk` keeps +20.972 ns.
+the release runs: R21 for `lle_eco1` and `lle_1lane`, R19 for `lle` (whose
+final DEF R21 rebuilt byte for byte). Shift setup of `lle_eco1` and its
+hold at the slow corner come from the sign-off run of R20 on the same DEF.
 
-| Target | Limit | lle | lle_1lane |
-|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift |
-| Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) |
-| Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns |
-| Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast |
-| Skew of clk, all sinks (own check) | <= 0.6 ns | 0.337 ns slow, 0.166 ns fast | 0.359 ns slow, 0.158 ns fast |
-| Last pixel to last calibrated point | <= 600 cycles | 563 | 564 |
-| profile_rate_ratio | <= 1.0 | 1.0 (10,752 cycles at 20 rows) | 1.0 (21,504 cycles at 20 rows) |
-| Full scan, 16 chains | every flop | 11,304 flops, shift simulated | 7,885 flops, shift simulated |
-| Die | 3:2, outline | 5.488 mm2 (<= 5.5), aspect 1.500 | 4.555 mm2 (<= 4.6, locked <= 7), aspect 1.500 |
-| Utilization (own check) | 61 to 63% | 61.8% | 62.0% |
-| Static IR drop per rail | <= 3% | 0.05% at 93.3 mW | 0.06% at 52.9 mW |
-| DRC and LVS | clean, no waiver | DRC clean in the full deck (0 markers, 9,216 s); LVS 12/12 | DRC clean in the full deck (0 markers, 5,018 s); LVS 12/12 |
-| Cells | about 105,000 / 67,000 | 105,018 | 67,831 |
-| Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% |
-| Equivalence, final netlist to RTL (own check) | proved | proved in two steps | proved in two steps |
-| Wire RC fit to extraction | 5%, 90% within 10%, 150 ps | -2.72%, 96.2%, 122 ps | -1.52%, 96.6%, 100 ps |
-| Stage setup margins | error 0 to 150 ps | 3, 74, 71 ps | 144, 70, 64 ps |
+| Target | Limit | lle (R19) | lle_1lane (R21) | lle_eco1 (R21) |
+|---|---|---|---|---|
+| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift | +0.296 ns func, +1.105 ns shift (R20) |
+| Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) | +0.117 ns (func fast) |
+| Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns | sdc 23/23, constrained 19/19; port skew 0.067 ns |
+| Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast | 2.369 ns slow, 1.081 ns fast |
+| Skew of clk, all sinks (own check) | <= 0.6 ns | 0.337 ns slow, 0.166 ns fast | 0.359 ns slow, 0.158 ns fast | 0.337 ns slow, 0.166 ns fast |
+| Last pixel to last calibrated point | <= 600 cycles | 563 | 564 | 563 |
+| profile_rate_ratio | <= 1.0 | 1.0 (10,752 cycles at 20 rows) | 1.0 (21,504 cycles at 20 rows) | 1.0 (10,752 cycles at 20 rows) |
+| Full scan, 16 chains | every flop | 11,304 flops, shift simulated | 7,885 flops, shift simulated | 11,324 flops, chains of 749 or 750 and 86, shift simulated |
+| Die | 3:2, outline | 5.488 mm2 (<= 5.5), aspect 1.500 | 4.555 mm2 (<= 4.6), aspect 1.500 | 5.488 mm2 (<= 5.5), aspect 1.500, abstract equal to 1.0's |
+| Utilization (own check) | 61 to 63% | 61.8% | 62.0% | 61.9% |
+| Static IR drop per rail | <= 3% | 0.05% at 93.3 mW | 0.06% at 52.9 mW | 0.05% at 93.3 mW |
+| DRC and LVS | clean, no waiver | DRC clean in the full deck (0 markers, 9,216 s); LVS 12/12 | DRC clean in the full deck (4,939 s); LVS 12/12 | DRC clean in the full deck (8,164 s); LVS 12/12 |
+| Cells | about 105,000 / 67,000 | 105,018 | 67,831 | 104,792 resynthesized; 581 added, 232 removed in the layout |
+| ECO goals (frozen check) | added <= 625, removed <= 417, resized and moved 0, nets <= 1,700 | | | 581, 232, 0, 0, 1,506 |
+| Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% | 93.3%, control 95.0% |
+| Equivalence, final netlist to RTL (own check) | proved | proved in two steps | proved in two steps | proved in two steps, against the patched RTL |
+| Wire RC fit to extraction | 5%, 90% within 10%, 150 ps | -2.72%, 96.2%, 122 ps | -1.52%, 96.6%, 100 ps | -2.78%, 96.3%, 129 ps |
+| Stage setup margins | error 0 to 150 ps | 3, 74, 71 ps | 144, 70, 64 ps | not applicable (DR-35) |
 
 ## Repository
 
