@@ -45,7 +45,7 @@ The whole runs gave the lines below (excerpts; every other check passed).
 .. code-block:: text
 
    lle_1lane
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no lock folder beside the clone, nothing compared
    PASS  bench        16 of 16 items passed, 224 s
    PASS  coverage     3 of 3 items passed, 252 s
    PASS  slack        39 of 39 items passed, 439 s
@@ -62,7 +62,7 @@ The whole runs gave the lines below (excerpts; every other check passed).
 .. code-block:: text
 
    lle_eco1
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no lock folder beside the clone, nothing compared
    PASS  coverage     3 of 3 items passed, 422 s
    PASS  bench        16 of 16 items passed, 442 s
    PASS  equiv        6 of 6 items passed, 735 s

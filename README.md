@@ -71,9 +71,8 @@ Open:
   side, and the kernel killed `lle`'s run after 15 checks had passed. The
   remaining checks passed with `--only` on the same build, but DRC, goals
   and record were not run again, so R21 gives no verdict for `lle`; its
-  final DEF is that of release 1.0, signed off in R15 and R19. The issue's
-  target of one clean `make signoff` with SIGNOFF PASS at all three levels
-  is therefore still open. `make signoff` now runs two levels at a time.
+  final DEF is that of release 1.0, signed off in R15 and R19. One clean `make signoff`
+  with SIGNOFF PASS at all three levels is therefore still owed. `make signoff` now runs two levels at a time.
 - `signoff run --release` was not run on `lle_eco1`: the three whole runs
   of R21 already filled the machine's memory, and a release run after them
   would not have ended within this session.
