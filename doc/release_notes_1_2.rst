@@ -19,13 +19,17 @@ the chip (integration notes, section 9). ``lle`` and ``lle_1lane`` stay as
 released: ``make`` still rebuilds ``lle``'s final DEF (sha256 47b9eb5c) and
 ``lle_1lane``'s (f993a12e).
 
-Release 1.2 is built and signed off by run R21, ``make signoff
-SIGNOFF_ARGS=--record`` in a fresh clone of commit ef1a33b with an empty
-``build/`` (record ``runs/r21_release_1_2.rst``). ``lle_eco1`` ended in SIGNOFF PASS (30 checks, DRC with the full deck included), with every own check passing. In the
-same run ``lle_1lane`` passed again, and ``lle``'s whole run was killed by
-the machine's memory limit after 15 checks had passed; its remaining
-checks then passed with ``--only`` (all eleven: gatesim, mutants, rtl, routing, power, ir, lvs and the timing checks), but DRC, goals and record were not run again. Its final DEF is that of
-release 1.0, which R19 signed off.
+Release 1.2 is built and signed off by run R22, ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 9114bf4 with an empty
+``build/`` (record ``runs/r22_release_1_2.rst``). It rebuilt ``lle`` and
+``lle_1lane`` to their released DEFs, made revision B by its ECO on
+``lle``'s fresh database (DEF sha256 d53c757a), and ended in SIGNOFF PASS
+at all three levels, ``lle_eco1`` with 31 checks (DRC with the full deck,
+frozen and its fault included) and ``lle`` and ``lle_1lane`` with 29 each,
+with every own check passing. ``signoff run --release`` of ``lle_eco1`` on
+the same build ended in SIGNOFF PASS with 32 checks. The earlier run R21
+signed off ``lle_eco1`` and ``lle_1lane`` but lost ``lle``'s run to the
+machine's memory, so ``make signoff`` now runs two levels at a time.
 
 2. The change
 =============
@@ -82,11 +86,8 @@ each on POINTS reading 0 after its first profile.
 5. Open items
 =============
 
-* ``signoff run --release`` was not run on ``lle_eco1``.
 * The stage margins are not checked on ``lle_eco1``, which has no
   placement, clock tree or global route of its own.
-* ``make signoff`` now runs two levels at a time, since three whole runs
-  side by side ran out of memory in R21; a clean run of the three levels in
-  that order has not been made.
 * The surviving mutants of release 1.0 remain (verification plan, sections
   7 and 8.5).
+* No run checked density, and DRC and LVS treat the SRAMs as black boxes.

@@ -32,7 +32,9 @@ same two layouts; both levels passed sign-off. R20 is the functional ECO of
 revision B (``lle_eco1``) on R15's layout, with the resynthesis of the
 patched RTL, the ECO stage and sign-off runs of it with ``--only``. R21 is
 the release run of 1.2 from a clean clone of commit ef1a33b; its ``lle``
-run was killed for memory and gives no row.
+run was killed for memory and gives no row. R22 is the release run of 1.2
+again, ``make signoff`` of all three levels from a clean clone of commit
+9114bf4, two levels at a time; all three passed sign-off.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -91,6 +93,9 @@ R20    eco, final +0.295 0        +0.304   +0.130   --       0        --      1,
 R20    sign-off   +0.296 0        +0.326   +0.117   --       0        --      1,748,819 0.619
 R21    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
 R21    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R22    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
+R22    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R22    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R01 and R11's synthesis rows are before any repair, with ideal clocks and

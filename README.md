@@ -30,25 +30,27 @@ the output unit in the south-east. The final layouts of `lle` and
 
 ## Status
 
-**Release 1.2, revision B of `lle` (`lle_eco1`), is signed off in run R21: SIGNOFF PASS with 30 checks, every own check passing.** The
-release run R21 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit ef1a33b with an empty `build/`, which built all three levels and ran
-their own checks and whole sign-off runs side by side (run record
-[runs/r21_release_1_2.rst](runs/r21_release_1_2.rst), release notes
-[doc/release_notes_1_2.rst](doc/release_notes_1_2.rst)). The ECO is
-recorded in [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst). CI passed on
-a clean clone of commit ef1a33b in 42 min 35 s; later commits change only
-records, documents and the order in which `make signoff` runs the levels.
+**Release 1.2 is signed off at all three levels in run R22: SIGNOFF PASS for `lle_eco1` (31 checks), `lle` (29) and `lle_1lane` (29), every own check passing.**
+R22 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+9114bf4 with an empty `build/`, which built all three levels, `lle` and
+`lle_1lane` to their released DEFs and revision B by its ECO, and ran their
+own checks and whole sign-off runs two levels at a time (3 h 56 min; run
+record [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst), release notes
+[doc/release_notes_1_2.rst](doc/release_notes_1_2.rst)). `signoff run
+--release` of `lle_eco1` on the same build also ended in SIGNOFF PASS. The
+ECO is recorded in [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst). CI
+passed at the landing of commit 9114bf4 in 33 min; later commits change
+only records and documents.
 
 Closed:
 - Revision B: POINTS and ID 0x4C4C4502, specified in interface section 4.5,
   kept as patches in `eco/` on a copy of the released sources; `lle` and
-  `lle_1lane` rebuild to their released DEFs (47b9eb5c, f993a12e) in R21.
+  `lle_1lane` rebuild to their released DEFs (47b9eb5c, f993a12e) in R21 and R22.
 - The ECO: 523 cone cells and 20 flops taken from the resynthesized
   netlist, whose grafted netlist is proved equal to it; 581 cells added,
   232 removed, 0 resized, 0 moved, 1,506 nets rerouted, each within its
   goal; setup, hold, insertion and skew those of release 1.0; frozen check
-  7 of 7. Chains of 749 or 750 flops.
+  7 of 7 in R21 and R22. Chains of 749 or 750 flops.
 - The count on the calibration unit's clock fails every bench simulation
   (fault in the sign-off configuration, DR-27).
 - Review of revision B: DR-27 to DR-35 in
@@ -56,8 +58,11 @@ Closed:
 - Releases 1.0 (`lle`, R15) and 1.1 (`lle_1lane`, R19) stay signed off;
   their notes are [doc/release_notes.rst](doc/release_notes.rst) and
   [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst).
-- `lle_1lane`: SIGNOFF PASS again in R21 (28 checks, DRC with the full
-  deck included; lock read N/A in the clone and passes from the checkout).
+- One clean `make signoff` with SIGNOFF PASS at all three levels (R22),
+  with final DEFs identical to R15 (`lle`), R17 (`lle_1lane`) and R20
+  (`lle_eco1`), and `signoff run --release` of `lle_eco1` (SIGNOFF PASS,
+  32 checks, the extra DRC rules left out as for any release of over
+  10,000 cells).
 - Both owed results hold on revision B's layout with `lle`'s set-up: RC fit
   -2.78%, 96.3% of 5,178 nets, 129 ps.
 - Corrections of 1.1: `lle`'s shift setup slack is +2.558 ns, on the
@@ -67,15 +72,6 @@ Closed:
   section 4.1 and integration notes section 8.
 
 Open:
-- `lle` in R21: the machine's memory ran out with three whole runs side by
-  side, and the kernel killed `lle`'s run after 15 checks had passed. The
-  remaining checks passed with `--only` on the same build, but DRC, goals
-  and record were not run again, so R21 gives no verdict for `lle`; its
-  final DEF is that of release 1.0, signed off in R15 and R19. One clean `make signoff`
-  with SIGNOFF PASS at all three levels is therefore still owed. `make signoff` now runs two levels at a time.
-- `signoff run --release` was not run on `lle_eco1`: the three whole runs
-  of R21 already filled the machine's memory, and a release run after them
-  would not have ended within this session.
 - The ECO's stage margins are not checked: the level has no placement,
   clock tree or global route of its own (DR-35).
 - Surviving mutants: the three of release 1.0 at two lanes (none in the new
@@ -89,13 +85,12 @@ Open:
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the release runs: R21 for `lle_eco1` and `lle_1lane`, R19 for `lle` (whose
-final DEF R21 rebuilt byte for byte). Shift setup of `lle_eco1` and its
-hold at the slow corner come from the sign-off run of R20 on the same DEF.
+the release run R22 of commit 9114bf4, which gave the figures of R19, R20
+and R21 again on the same DEFs.
 
-| Target | Limit | lle (R19) | lle_1lane (R21) | lle_eco1 (R21) |
+| Target | Limit | lle (R22) | lle_1lane (R22) | lle_eco1 (R22) |
 |---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift | +0.296 ns func, +1.105 ns shift (R20) |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift | +0.296 ns func, +1.105 ns shift |
 | Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) | +0.117 ns (func fast) |
 | Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns | sdc 23/23, constrained 19/19; port skew 0.067 ns |
 | Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast | 2.369 ns slow, 1.081 ns fast |
@@ -106,7 +101,7 @@ hold at the slow corner come from the sign-off run of R20 on the same DEF.
 | Die | 3:2, outline | 5.488 mm2 (<= 5.5), aspect 1.500 | 4.555 mm2 (<= 4.6), aspect 1.500 | 5.488 mm2 (<= 5.5), aspect 1.500, abstract equal to 1.0's |
 | Utilization (own check) | 61 to 63% | 61.8% | 62.0% | 61.9% |
 | Static IR drop per rail | <= 3% | 0.05% at 93.3 mW | 0.06% at 52.9 mW | 0.05% at 93.3 mW |
-| DRC and LVS | clean, no waiver | DRC clean in the full deck (0 markers, 9,216 s); LVS 12/12 | DRC clean in the full deck (4,939 s); LVS 12/12 | DRC clean in the full deck (8,164 s); LVS 12/12 |
+| DRC and LVS | clean, no waiver | DRC clean in the full deck (6,548 s); LVS 12/12 | DRC clean in the full deck (4,976 s); LVS 12/12 | DRC clean in the full deck (8,682 s); LVS 12/12 |
 | Cells | about 105,000 / 67,000 | 105,018 | 67,831 | 104,792 resynthesized; 581 added, 232 removed in the layout |
 | ECO goals (frozen check) | added <= 625, removed <= 417, resized and moved 0, nets <= 1,700 | | | 581, 232, 0, 0, 1,506 |
 | Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% | 93.3%, control 95.0% |
@@ -151,7 +146,8 @@ routing, the pending, early (on the ECO's DEF), floorplan and scan, and
 equivalence checks, and the check of the frozen table's exceptions.
 
 `make signoff` builds `lle` and `lle_1lane`, then runs the three levels
-side by side: the ECO of `lle_eco1` on `lle`'s database, the project's own
+two at a time, since three whole runs side by side exceed the machine's
+47 GB: the ECO of `lle_eco1` on `lle`'s database, the project's own
 checks of each final layout (clock tree, utilization, feed points, scan
 shift, four-state reset, equivalence, views, SRAM inputs, reset paths, wire
 RC correlation, stage margins, and for `lle_eco1` the released abstract and
