@@ -39,9 +39,9 @@ record [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst), release notes
 [doc/release_notes_1_2.rst](doc/release_notes_1_2.rst)). `signoff run
 --release` of `lle_eco1` on the same build also ended in SIGNOFF PASS. The
 ECO is recorded in [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst). CI
-passed at the landing of commit 9114bf4 in 33 min, and `.ci/run` with an
-empty `HOME` passed on a clean clone of commit 768d818, which adds only
-this record and documents, in 27 min.
+passed at the landing of commit 9114bf4 in 33 min and at the landing of
+commit 5e60725 in 27 min. The commits after 9114bf4 change only records and
+documents, so no source, script or configuration of R22 has changed since.
 
 Closed:
 - Revision B: POINTS and ID 0x4C4C4502, specified in interface section 4.5,
