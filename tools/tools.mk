@@ -58,6 +58,15 @@ define run_stage_report
 	! grep -E "$(UNMATCHED_CONSTRAINT)" $(BUILD)/$(1)/stage_report.log
 endef
 
+# run_endpoint_split STAGE ODB OUT [ENDPOINTS]: setup paths of a stage's
+# database, with the clock network delays of launch and capture
+define run_endpoint_split
+	LLE_SPLIT_STAGE=$(1) LLE_SPLIT_ODB=$(2) LLE_SPLIT_OUT=$(3) $(if $(4),LLE_SPLIT_ENDPOINTS=$(4)) \
+	LLE_SPLIT_COUNT=$(SPLIT_COUNT) LLE_SPLIT_SDC=$(ROOT)/constraints/lle_flow.sdc LLE_SPLIT_MODEL=$(SPLIT_MODEL) \
+	LLE_TECH_DIR=$(BUILD)/tech TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" \
+	$(LAYPNR) -threads $(RC_THREADS) -exit $(ROOT)/scripts/endpoint_split.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+endef
+
 # run_eco IN OUT DIR: repair of the routed database, rerouted and filled
 define run_eco
 	LLE_ECO_IN=$(1) LLE_ECO_OUT=$(2) LLE_ECO_DIR=$(3) LLE_TECH_DIR=$(BUILD)/tech \
