@@ -111,7 +111,7 @@ ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
             LLE_ROOT=$(ROOT) LLE_BUILD=$(BUILD) LLE_LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) \
             DONT_USE_CELLS="$(TECH_DONT_USE)" $(LAYOUT_TOOL_ARGS)
-LAYOUT_SETTINGS = flow/config.mk tools/tools.mk $(BUILD)/tech/tech.mk flow/stage_report.tcl \
+LAYOUT_SETTINGS = flow/config.mk tools/tools.mk $(BUILD)/tech/tech.mk flow/stage_report.tcl flow/stage_model.tcl \
                   constraints/lle_flow.sdc constraints/lle_common.sdc
 
 # save_stage STAGE ORFS_NAME and restore_stage: each stage keeps its own

@@ -12,7 +12,7 @@ RC_THREADS  = 4
 TECH_INPUTS     += flow/rc_table.json
 LAYOUT_SETTINGS += $(BUILD)/tech/rc.tcl flow/stage_margins.json
 
-.PHONY: correlation rc-fit stage-margins check-stage-margins
+.PHONY: correlation rc-fit stage-margins check-stage-margins stage-split
 
 # Extraction of the final layout as sign-off makes it, on the kit's nominal rules
 $(CORRELATION)/rcx_nominal.spef: $(FINAL)/stage.ok scripts/rc_extract.tcl
@@ -34,10 +34,42 @@ correlation: $(CORRELATION)/rcx_nominal.spef
 	    --work $(CORRELATION) --spef $< --threads $(RC_THREADS) > $(CORRELATION)/correlation.txt 2>&1; \
 	status=$$?; cat $(CORRELATION)/correlation.txt; exit $$status
 
-# Margins from two or more runs: make stage-margins RUNS="FOLDER FOLDER"
+# Margins from two or more runs, with leave one out:
+# make stage-margins RUNS="FOLDER FOLDER" NAMES="NAME NAME" MARGINS_OUT=FILE
+MARGINS_OUT ?= $(ROOT)/flow/stage_margins.json
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py derive $(addprefix --run ,$(RUNS))
+	$(PYTHON) scripts/stage_margins.py derive $(addprefix --run ,$(RUNS)) $(addprefix --name ,$(NAMES)) --margins $(MARGINS_OUT)
 
 # This run's stage reports against its extracted WNS, with the committed margins
 check-stage-margins:
 	$(PYTHON) scripts/stage_margins.py check --run $(BUILD)
+
+# Setup endpoints of a stage against the extracted final layout, split into
+# launch clock, capture clock and data path: make stage-split SPLIT_STAGE=place.
+# The stage is timed under the stage model; SPLIT_MODEL= times it as the
+# flow's constraints have it.
+SPLIT_STAGE ?= place
+SPLIT_MODEL ?= $(ROOT)/flow/stage_model.tcl
+SPLIT_COUNT  = 300
+SPLIT        = $(CORRELATION)/split_$(SPLIT_STAGE)
+
+define run_final_split
+	LLE_SPLIT_STAGE=final LLE_SPLIT_DEF=$(FINAL)/$(LEVEL).def LLE_SPLIT_LEFS="$(RC_LEFS)" \
+	LLE_SPLIT_SPEF=$(CORRELATION)/rcx_slow.spef LLE_SPLIT_SDC=$(ROOT)/constraints/lle_func.sdc \
+	LLE_SPLIT_OUT=$(1) $(if $(2),LLE_SPLIT_ENDPOINTS=$(2)) LLE_SPLIT_COUNT=$(SPLIT_COUNT) LLE_TECH_DIR=$(BUILD)/tech \
+	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" \
+	openroad -threads $(RC_THREADS) -no_init -no_splash -exit $(ROOT)/scripts/endpoint_split.tcl > $(1).log 2>&1 \
+	|| { tail -5 $(1).log; exit 1; }
+endef
+
+stage-split: $(BUILD)/$(SPLIT_STAGE)/stage.ok $(FINAL)/stage.ok
+	@test -f $(CORRELATION)/rcx_slow.spef || { echo "no $(CORRELATION)/rcx_slow.spef: make correlation first"; exit 1; }
+	@mkdir -p $(SPLIT)
+	$(call run_endpoint_split,$(SPLIT_STAGE),$(BUILD)/$(SPLIT_STAGE)/$(LEVEL).odb,$(SPLIT)/stage.rpt,)
+	$(call run_final_split,$(SPLIT)/final.rpt,)
+	$(PYTHON) scripts/stage_split.py endpoints --stage $(SPLIT)/stage.rpt --final $(SPLIT)/final.rpt > $(SPLIT)/endpoints.txt
+	$(call run_endpoint_split,$(SPLIT_STAGE),$(BUILD)/$(SPLIT_STAGE)/$(LEVEL).odb,$(SPLIT)/stage_requested.rpt,$(SPLIT)/endpoints.txt)
+	$(call run_final_split,$(SPLIT)/final_requested.rpt,$(SPLIT)/endpoints.txt)
+	$(PYTHON) scripts/stage_split.py compare --stage $(SPLIT)/stage.rpt --stage $(SPLIT)/stage_requested.rpt \
+	    --final $(SPLIT)/final.rpt --final $(SPLIT)/final_requested.rpt > $(SPLIT)/split.txt
+	@cat $(SPLIT)/split.txt

@@ -165,23 +165,6 @@ set figures [open $out/figures.txt w]
 puts $figures "stage $stage"
 puts $figures [format "setup_wns %.3f" [worst_slack -max -corner slow]]
 puts $figures [format "setup_tns %.3f" [total_negative_slack -max -corner slow]]
-
-# Placement, clock tree and global route read too well or too badly against
-# the extracted final layout; the stage's margin turns its WNS into the
-# final slack it predicts, and the flow stops at a stage that predicts a miss.
-set file [open [file join [file dirname [info script]] stage_margins.json]]
-set text [read $file]
-close $file
-if {![regexp {"margins_ns": *\{([^\}]*)\}} $text -> margins]} {
-    fail "stage_margins.json has no margins_ns"
-} elseif {[regexp "\"$stage\": *(-?\[0-9.\]+)" $margins -> margin]} {
-    set predicted [expr {[worst_slack -max -corner slow] - $margin}]
-    puts $figures [format "setup_wns_predicted %.3f" $predicted]
-    if {$predicted < 0} {
-        fail [format "stage %s predicts a final setup WNS of %.3f ns with its margin of %.3f ns" \
-            $stage $predicted $margin]
-    }
-}
 puts $figures [format "hold_wns_slow %.3f" [worst_slack -min -corner slow]]
 puts $figures [format "hold_wns_fast %.3f" [worst_slack -min -corner fast]]
 puts $figures [format "cell_area %.0f" $cell_area]
@@ -191,6 +174,31 @@ puts $figures "max_capacitance_violations [sta::max_capacitance_violation_count]
 puts $figures "max_fanout_violations [sta::max_fanout_violation_count]"
 puts $figures "router_markers $markers"
 puts $figures "antennas $antennas"
+
+# ============================================================================
+# Stage model and margin
+# ============================================================================
+# Placement, clock tree and global route read too well or too badly against
+# the extracted final layout. Under the stage model the stage's margin turns
+# its WNS into the final slack it predicts, and the flow stops at a stage
+# that predicts a miss. The model comes last, since it changes the timing.
+set file [open [file join [file dirname [info script]] stage_margins.json]]
+set text [read $file]
+close $file
+if {![regexp {"margins_ns": *\{([^\}]*)\}} $text -> margins]} {
+    fail "stage_margins.json has no margins_ns"
+} elseif {[regexp "\"$stage\": *(-?\[0-9.\]+)" $margins -> margin]} {
+    source [file join [file dirname [info script]] stage_model.tcl]
+    set modelled [worst_slack -max -corner slow]
+    set predicted [expr {$modelled - $margin}]
+    puts $figures [format "setup_wns_model %.3f" $modelled]
+    puts $figures [format "setup_wns_predicted %.3f" $predicted]
+    report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $out/timing_model.rpt
+    if {$predicted < 0} {
+        fail [format "stage %s predicts a final setup WNS of %.3f ns with its margin of %.3f ns" \
+            $stage $predicted $margin]
+    }
+}
 close $figures
 
 set summary [open $out/checks.txt w]

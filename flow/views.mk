@@ -127,18 +127,29 @@ check-views: views $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_
 # ============================================================================
 # Flow set-up for later blocks
 # ============================================================================
-SETUP             = $(BUILD)/setup
-SETUP_RC_TABLE    ?= $(ROOT)/flow/rc_table.json
-SETUP_MARGINS     ?= $(ROOT)/flow/stage_margins.json
-SETUP_CORRELATION ?= $(wildcard $(ROOT)/runs/*correlation*.rst)
-SETUP_CELL_LISTS  = dont_use delay_cells weak_cells scan_flops clock_buffers clock_inverter clock_gate
+SETUP               = $(BUILD)/setup
+SETUP_VERSION       = 1.3
+SETUP_RC_TABLE      ?= $(ROOT)/flow/rc_table.json
+SETUP_MARGINS       ?= $(ROOT)/flow/stage_margins.json
+SETUP_MODEL         ?= $(ROOT)/flow/stage_model.tcl
+SETUP_NOTES         ?= $(ROOT)/doc/flow_setup.rst
+SETUP_CORRELATION   ?= $(wildcard $(ROOT)/runs/*correlation*.rst)
+SETUP_MARGIN_RECORD ?= $(wildcard $(ROOT)/runs/*stage_margins*.rst)
+SETUP_CELL_LISTS    = dont_use delay_cells weak_cells scan_flops clock_buffers clock_inverter clock_gate
 
 flow-setup: $(BUILD)/tech/tech.mk
 	@test -f "$(SETUP_RC_TABLE)" || { echo "missing RC tables: $(SETUP_RC_TABLE)"; exit 1; }
 	@test -f "$(SETUP_MARGINS)" || { echo "missing stage margins: $(SETUP_MARGINS)"; exit 1; }
+	@test -f "$(SETUP_MODEL)" || { echo "missing stage model: $(SETUP_MODEL)"; exit 1; }
+	@test -f "$(SETUP_NOTES)" || { echo "missing set-up notes: $(SETUP_NOTES)"; exit 1; }
 	@test -n "$(SETUP_CORRELATION)" || { echo "missing correlation record: $(ROOT)/runs/*correlation*.rst"; exit 1; }
+	@test -n "$(SETUP_MARGIN_RECORD)" || { echo "missing margin record: $(ROOT)/runs/*stage_margins*.rst"; exit 1; }
 	$(PYTHON) -m json.tool $(SETUP_RC_TABLE) > /dev/null
-	$(PYTHON) -m json.tool $(SETUP_MARGINS) > /dev/null
+	$(PYTHON) -c 'import hashlib, json, sys; record = json.load(open(sys.argv[1])); \
+	    model = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(None if record.get("version") == sys.argv[3] and record.get("stage_model", {}).get("sha256") == model \
+	    else "the stage margins are not of version " + sys.argv[3] + " with this stage model")' \
+	    $(SETUP_MARGINS) $(SETUP_MODEL) $(SETUP_VERSION)
 	rm -rf $(SETUP)
 	mkdir -p $(SETUP)
 	$(PYTHON) -c 'import json, sys; tech = json.load(open(sys.argv[1])); \
@@ -146,5 +157,8 @@ flow-setup: $(BUILD)/tech/tech.mk
 	    $(BUILD)/tech/tech.json $(SETUP)/cells.json $(SETUP_CELL_LISTS)
 	cp $(SETUP_RC_TABLE) $(SETUP)/rc_table.json
 	cp $(SETUP_MARGINS) $(SETUP)/stage_margins.json
-	cp $(SETUP_CORRELATION) $(SETUP)/
+	cp $(SETUP_MODEL) $(SETUP)/stage_model.tcl
+	cp $(SETUP_NOTES) $(SETUP)/
+	cp $(SETUP_CORRELATION) $(SETUP_MARGIN_RECORD) $(SETUP)/
+	echo "$(SETUP_VERSION)" > $(SETUP)/VERSION
 	@ls -l $(SETUP)
