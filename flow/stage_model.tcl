@@ -11,6 +11,6 @@
 # placed figure.
 set_case_analysis 0 [get_ports scan_en]
 
-# Clocks stay as the stage has them: ideal at placement, propagated from
-# the clock tree on. A planned SRAM clock lead at placement was tried and
-# widened the spread between blocks (plan section 7).
+# Clocks stay as the stage has them, ideal at placement and propagated from
+# the clock tree on. A planned SRAM clock lead at placement widened the
+# spread of the placement error between blocks, so it is not applied.
