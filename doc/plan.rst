@@ -314,23 +314,50 @@ nets over 200 um within 10%, and the 200 worst setup endpoints within
 -----------------
 
 Placement, clock tree and global route each predict the final setup WNS as
-their own WNS less a margin. ``scripts/stage_margins.py`` takes the margin
-of each stage as the middle of the range in which every run's prediction
-lies at or below its extracted WNS by at most 0.15 ns, from runs R11 and
-R12. The margins apply to WNS alone, because the stage reports keep only a
-few paths, and repair, hold buffers and the ECO change the endpoints
-between the stages. Placement reads pessimistically (margin -0.124 ns), the
-clock tree and global route slightly optimistically (+0.036 and +0.053 ns).
-The stage report writes each prediction, and the flow stops at a stage that
-predicts a miss. ``make check-stage-margins`` checks the margins on a run's
-own stage reports against its extracted WNS.
+their own WNS less a margin. The WNS that the margin applies to is timed
+under the stage model (``flow/stage_model.tcl``), which the stage report
+applies after its own reports. The model holds ``scan_en`` at 0, because
+the extracted WNS that is predicted is timed in ``func``, while the flow's
+constraints time ``scan_en`` as data at the core period so that repair sees
+the shift paths. Without it a shift path into the line buffer set the
+placed WNS of ``lle_1lane`` (0.145 against 0.163 ns). Clocks stay as each
+stage has them, ideal at placement and propagated from the clock tree on.
+
+A planned SRAM clock arrival at placement was also tried and not taken. A
+lead of 0.3 ns on the SRAM clock pins lifts the SRAM read paths of both
+blocks alike, and the spread of the placement error between them grew from
+124 to 274 ps (142 ps at 0.15 ns). The spread comes from the data paths,
+which the repair after the clock tree rewrites across the block, and not
+from clock arrival (record ``r23_stage_margins.rst``).
+
+``scripts/stage_margins.py`` takes the margin of each stage as the middle
+of the range in which every run's prediction lies at or below its
+extracted WNS by at most 0.15 ns, and applies each run's own margins to
+the others (leave one out). The margins of set-up 1.3 come from the final
+layouts of ``lle`` and ``lle_1lane`` in run R22, on the current wire RC.
+They are -0.114 ns at placement, which reads pessimistically, and +0.039
+and +0.060 ns at the clock tree and global route. The errors are 13 and 136
+ps at placement, 77 and 73 ps at the clock tree, and 78 and 71 ps at
+global route. Leave one out meets the window at the clock tree and global
+route and misses it at placement, where the two blocks' errors lie 124 ps
+apart, more than half the window. The stage report writes each prediction,
+and the flow stops at a stage that predicts a miss. ``make
+check-stage-margins`` checks the margins on a run's own stage reports
+against its extracted WNS.
+
+Taking planned clock arrivals into placement and its repair, or keeping
+the repair after the clock tree to failing paths, would change the
+layouts. Either is an option for a later block and not part of this
+design.
 
 7.3 Flow set-up for later blocks
 --------------------------------
 
-``make flow-setup`` writes the set-up that later blocks receive into
-``build/flow/setup/``: the cell lists of the technology set-up, the wire RC
-table, the stage margins and the correlation record. ``flow/techsetup.py``
+``make flow-setup`` writes the set-up that later blocks receive, version
+1.3, into ``build/flow/setup/``: the cell lists of the technology set-up,
+the wire RC table, the stage margins with their stage model and derivation
+record, the correlation record and the notes for later blocks
+(``doc/flow_setup.rst``). ``flow/techsetup.py``
 derives each list from the kit's slow-corner Liberty and the platform's
 configuration, and only removes cells, so the kit's decks apply unchanged.
 The lists and their rules are given below.

@@ -68,9 +68,12 @@ nets_rerouted           1,506     1,700   changed nets and their neighbours
 Setup in functional mode (+0.296 ns), hold (+0.117 ns at the fast corner)
 and the clock tree's insertion (2.369 ns) and skew (0.337 ns) at the slow
 corner are those of release 1.0. Shift setup falls from +2.558 ns to
-+1.105 ns on the long scan links, since each of the fifteen ``clk`` chains
-took one or two of the new flops to stay within one flop of the others
-(749 or 750 flip-flops, integration notes section 9).
++1.105 ns on the register-port crossing from ``u_regport.access_addr[10]``
+to ``u_regs.access_rdata[0]``, which is bounded to 8.0 ns and now runs
+through the copied read cone (corrected in release 1.3, run record R20
+section 3). Each of the fifteen ``clk`` chains took one or two of the new
+flops to stay within one flop of the others (749 or 750 flip-flops,
+integration notes section 9).
 
 4. Verification
 ===============

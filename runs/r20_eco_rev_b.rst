@@ -67,9 +67,8 @@ The changes are listed below, against the goals that the cone count set
 ======================= ========= ======= ==========================================
 Figure                  R20       Goal    Content
 ======================= ========= ======= ==========================================
-cells_added             581       625     523 cone cells, 20 flops, 1 clock leaf
-                                          buffer, reset and scan-enable buffers and
-                                          the repair's buffers
+cells_added             581       625     502 cone cells, 20 flops, 1 clock leaf
+                                          buffer and 58 buffers of the repair
 cells_removed           232       417     gates and buffers of the old read-path
                                           cones that drove nothing once rewired
 cells_resized           0         0       released cells keep their size
@@ -77,6 +76,33 @@ cells_moved             0         0       released cells are locked
 nets_rerouted           1,506     1,700   1,097 nets whose pins changed, and nets
                                           that the router moved aside
 ======================= ========= ======= ==========================================
+
+Of the 523 cone cells that the patch lists, 21 inverters are not in the
+final DEF. The added cells, sorted by kind from the final DEF and the list
+of changes (release 1.3), lie at three sites, as the next table shows. The
+repair's buffers are sorted by the pins that they drive.
+
+=============================== ====== ========== =========== ============
+Kind                            Cells  Register   Output      East side,
+                                       file       unit        calibration
+=============================== ====== ========== =========== ============
+Cone cells                      502    339        87          76
+New flops                       20                20
+Clock leaf buffer               1                 1
+Scan-enable buffers             6                 6
+Reset buffers                   4                 4
+Scan-link buffers               4                             4
+Buffers of data and scan links  4      1                      3
+Buffers of data nets            40     15         5           20
+Total                           581    355        123         103
+=============================== ====== ========== =========== ============
+
+The cells on the east side read the calibration unit's coefficient and
+window registers, and each new cell started at the mean of the placed cells
+it joins. The first picture of revision B in the README was drawn before
+the last change of the patch and did not match the final DEF, which has no
+added cell west of x = 1,432 um. It was redrawn from the final DEF
+(d53c757a) and its list of changes in release 1.3.
 
 Of the 19 leaves of the output unit's gated clock, 15 had a free place, and
 17 flops took them. The other 3 hang on a new ``sg13g2_buf_8``
@@ -112,11 +138,44 @@ Utilization                 0.618            0.619
 =========================== ================ ================
 
 Setup in functional mode and hold keep their released worst paths. Shift
-setup drops to +1.105 ns on the long scan links of chains 6 to 14 (DR-34),
-well inside the 40 ns shift period. Before repair the new cells had
+setup drops to +1.105 ns on the register-port crossing from
+``u_regport.access_addr[10]`` (``reg_clk``) to ``u_regs.access_rdata[0]``
+(``clk``), which the constraints bound to 8.0 ns in every mode. Every cell
+between the two flops is new, eleven cells of the copied read cone and two
+buffers of the repair. In ``lle`` the same crossing, through the released
+cone, is at +2.624 ns, and its +2.558 ns is the recovery path from
+``rst_n`` to ``u_regs.ke0[7]``, which is at +2.501 ns in revision B. The
+``clk`` group in shift is at +20.851 ns (+20.972 ns in ``lle``), and the
+long scan links to the new flops (DR-34) are at +37.28 ns or more. The
+figure was first put on those scan links here and in the release notes
+1.2, and release 1.3 corrects it from the sign-off report.
+
+.. code-block:: text
+
+   Startpoint: u_regport.access_addr[10]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by reg_clk)
+   Endpoint: u_regs.access_rdata[0]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: path delay
+        5  115.7017    0.6006    0.7715    0.7715 v u_regport.access_addr[10]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+        1   15.6456    0.1423    0.5557    1.3272 v eco1_094872_/X (sg13g2_or4_1)
+        6   37.1904    0.2433    0.3294    2.2667 ^ fanout30693/X (sg13g2_buf_1)
+        1   85.8528    1.1752    1.0220    4.0089 v eco1_094884_/Y (sg13g2_nand3_1)
+        1  154.1301    0.4955    0.5157    4.8371 ^ load_slew30684/X (sg13g2_buf_2)
+        1  162.3105    0.5284    0.7106    5.5477 ^ eco1_129276_/Y (sg13g2_nand2b_2)
+        1    3.1885    0.0478    0.1484    6.5729 ^ eco1_129279_/X (sg13g2_a21o_1)
+                                  8.0000    8.0000   max_delay
+                                 -0.3218    7.6782   library setup time
+                                            1.1052   slack (MET)
+
+The lines are taken from the shift setup report of R22 at the slow corner,
+with seven of the thirteen cells left out.
+
+Before repair the new cells had
 -10.8 ns of setup slack on placement estimates, on the unbuffered POINTS
 nets from the output unit to the register file; repair of the new cells
 alone, with every released cell and net held, brought it to +0.258 ns.
+
 4. The count on the wrong clock
 ===============================
 

@@ -90,6 +90,12 @@ Hold, func, fast                +0.117       +0.089       +0.117
 Hold, shift, fast               +0.123       +0.142       +0.125
 =============================== ============ ============ ============
 
+The shift setup figure of ``lle_eco1`` belongs to the register-port
+crossing from ``u_regport.access_addr[10]`` to ``u_regs.access_rdata[0]``,
+bounded to 8.0 ns, through the copied read cone, and not to the scan links
+(corrected in release 1.3, run record R20 section 3). That of ``lle`` is
+the recovery path from ``rst_n`` to ``u_regs.ke0[7]``.
+
 3. Own checks
 =============
 
