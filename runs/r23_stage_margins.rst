@@ -133,13 +133,14 @@ agree within 7 ps.
               [INFO RSZ-0040] Inserted 539 buffers.
               [INFO RSZ-0051] Resized 6106 instances: 4417 up, 0 up match, 1689 down, 0 VT
 
-The SRAM clock lead that the tree gave, taken from the extracted read
-paths with the 5% derate removed, is 0.20 to 0.29 ns on ``lle`` and 0.15 to 0.25 ns on
-``lle_1lane``, by macro. As a bound on any clock model, the extracted
-clock arrivals of every compared endpoint, OCV and CRPR included, were put
-into the placed slacks. The stage less extracted WNS would then be +0.039
-ns on ``lle`` and -0.190 ns on ``lle_1lane``, a spread of 229 ps. No model
-of the clock alone can bring the spread within 75 ps.
+The SRAM clock lead that the tree gave, over the registers at each macro, is
+0.198 to 0.272 ns on ``lle`` and 0.150 to 0.248 ns on ``lle_1lane`` at the
+slow corner (project's clock-tree check). As a bound on any clock model, the
+extracted clock arrivals of every compared endpoint, OCV and CRPR included,
+were put into the placed slacks. The stage less extracted WNS would then be
++0.039 ns on ``lle`` and -0.190 ns on ``lle_1lane``, a spread of 229 ps.
+Even the clock arrivals as built leave the spread far above 75 ps, so it
+does not come from clock arrival.
 
 3. Stage models tried
 =====================

@@ -34,7 +34,9 @@ patched RTL, the ECO stage and sign-off runs of it with ``--only``. R21 is
 the release run of 1.2 from a clean clone of commit ef1a33b; its ``lle``
 run was killed for memory and gives no row. R22 is the release run of 1.2
 again, ``make signoff`` of all three levels from a clean clone of commit
-9114bf4, two levels at a time; all three passed sign-off.
+9114bf4, two levels at a time; all three passed sign-off. R24 is the
+release run of set-up 1.3, the same from a clean clone of commit 45fd02b,
+with the same three layouts; all three passed sign-off.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -96,8 +98,14 @@ R21    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,
 R22    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
 R22    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
 R22    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
+R24    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
+R24    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R24    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
+R23 re-timed the stage databases of R22 under the stage model and made no
+layout (record ``r23_stage_margins.rst``); its placement figure of
+``lle_1lane`` is +0.163 ns where R17 and R22 give +0.145 ns.
 R01 and R11's synthesis rows are before any repair, with ideal clocks and
 fan-out wires. Overflow is in tracks over the global router's adjusted
 capacity; every such edge still had free tracks.

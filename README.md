@@ -19,60 +19,68 @@ columns with a point in the last profile sent, and reads ID 0x4C4C4502
 (interface section 4.5). It is made on the released layout of `lle`, and
 its views replace `lle`'s at the chip.
 
+The flow set-up that later blocks receive (cell lists, wire RC table,
+stage margins with their stage model, and the records behind them) is
+release 1.3, version 1.3 of the set-up ([doc/flow_setup.rst](doc/flow_setup.rst)).
+
 ![Final layout of revision B, the ECO's cells in black](runs/layout_eco1.png)
 
-The picture shows the final layout of revision B (run R20): the six
-row-buffer SRAMs along the north edge, registers coloured by unit, and the
-cells that the ECO added in black, at the register file in the centre and
-the output unit in the south-east. The final layouts of `lle` and
-`lle_1lane` are in [runs/layout.png](runs/layout.png) and
+The picture shows the final layout of revision B (DEF d53c757a, runs R20
+and R24): the six row-buffer SRAMs along the north edge, registers coloured
+by unit, and the 581 cells that the ECO added in black. They are the
+copied read cones and repair buffers at the register file in the centre
+(355 cells), the 20 count flops with their clock leaf, reset and
+scan-enable buffers at the output unit in the south-east (123), and cone
+cells, scan-link and data buffers scattered over the calibration unit on
+the east side (103), whose coefficient and window registers the new read
+cones take. The final layouts of `lle` and `lle_1lane` are in
+[runs/layout.png](runs/layout.png) and
 [runs/layout_1lane.png](runs/layout_1lane.png).
 
 ## Status
 
-**Release 1.2 is signed off at all three levels in run R22: SIGNOFF PASS for `lle_eco1` (31 checks), `lle` (29) and `lle_1lane` (29), every own check passing.**
-R22 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-9114bf4 with an empty `build/`, which built all three levels, `lle` and
-`lle_1lane` to their released DEFs and revision B by its ECO, and ran their
-own checks and whole sign-off runs two levels at a time (3 h 56 min; run
-record [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst), release notes
-[doc/release_notes_1_2.rst](doc/release_notes_1_2.rst)). `signoff run
---release` of `lle_eco1` on the same build also ended in SIGNOFF PASS. The
-ECO is recorded in [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst). CI
-passed at the landing of commit 9114bf4 in 33 min and at the landing of
-commit 5e60725 in 27 min. The commits after 9114bf4 change only records and
-documents, so no source, script or configuration of R22 has changed since.
+**Release 1.3 is signed off in run R24: SIGNOFF PASS for `lle` (29 checks), `lle_1lane` (29) and `lle_eco1` (31), every own check passing, with the final DEFs of releases 1.0, 1.1 and 1.2.**
+R24 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+45fd02b with an empty `build/` (3 h 22 min; record
+[runs/r24_release_1_3.rst](runs/r24_release_1_3.rst), release notes
+[doc/release_notes_1_3.rst](doc/release_notes_1_3.rst)). It rebuilt `lle`
+(47b9eb5c), `lle_1lane` (f993a12e) and revision B by its ECO (d53c757a)
+byte for byte, and `--record` left `runs/signoff.csv` unchanged. The
+stage model and margins of set-up 1.3 come from run
+R23 ([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)). CI passed
+on a clean clone of commit f1c3d1c in 31 min. The commits after 45fd02b
+change only records, documents and `tools/README.rst`.
 
 Closed:
-- Revision B: POINTS and ID 0x4C4C4502, specified in interface section 4.5,
-  kept as patches in `eco/` on a copy of the released sources; `lle` and
-  `lle_1lane` rebuild to their released DEFs (47b9eb5c, f993a12e) in R21 and R22.
-- The ECO: 523 cone cells and 20 flops taken from the resynthesized
-  netlist, whose grafted netlist is proved equal to it; 581 cells added,
-  232 removed, 0 resized, 0 moved, 1,506 nets rerouted, each within its
-  goal; setup, hold, insertion and skew those of release 1.0; frozen check
-  7 of 7 in R21 and R22. Chains of 749 or 750 flops.
-- The count on the calibration unit's clock fails every bench simulation
-  (fault in the sign-off configuration, DR-27).
-- Review of revision B: DR-27 to DR-35 in
-  [doc/design_review.rst](doc/design_review.rst).
-- Releases 1.0 (`lle`, R15) and 1.1 (`lle_1lane`, R19) stay signed off;
-  their notes are [doc/release_notes.rst](doc/release_notes.rst) and
-  [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst).
-- One clean `make signoff` with SIGNOFF PASS at all three levels (R22),
-  with final DEFs identical to R15 (`lle`), R17 (`lle_1lane`) and R20
-  (`lle_eco1`), and `signoff run --release` of `lle_eco1` (SIGNOFF PASS,
-  32 checks, the extra DRC rules left out as for any release of over
-  10,000 cells).
-- Both owed results hold on revision B's layout with `lle`'s set-up: RC fit
-  -2.78%, 96.3% of 5,178 nets, 129 ps.
-- Corrections of 1.1: `lle`'s shift setup slack is +2.558 ns, on the
-  max-delay path from `rst_n` to the recovery check of `u_regs.ke0[7]`;
-  DR-24 states R17's 3 tracks of overflow; the one-lane unit picture lists
-  only units present. The SRAMs' fast models at -55 C are described in plan
-  section 4.1 and integration notes section 8.
+- Set-up 1.3: the stage reports time the figure of each margin under the
+  stage model (`flow/stage_model.tcl`, func mode with `scan_en` at 0), and
+  the margins come from the final layouts of `lle` and `lle_1lane` on the
+  current wire RC: -0.114, +0.039 and +0.060 ns, errors 13, 77 and 78 ps
+  on `lle` and 136, 73 and 71 ps on `lle_1lane`. `make
+  check-stage-margins` passes on both in R24 and fails with every margin
+  moved by 0.2 ns. `make flow-setup` hands out the model, the version,
+  the derivation record and the notes for later blocks.
+- Diagnosis of the placement error (R23): the repair after the clock tree
+  rewrites the data paths and sets each block's final worst path. The
+  clock arrival works against the spread, so a planned SRAM clock lead at
+  placement widened it (142 to 274 ps), as did a trial repair in the
+  placement report (137 to 176 ps).
+- Release 1.2 (revision B, R22), 1.1 (`lle_1lane`, R19) and 1.0 (`lle`,
+  R15) stay signed off, with notes in [doc/release_notes_1_2.rst](doc/release_notes_1_2.rst),
+  [doc/release_notes_1_1.rst](doc/release_notes_1_1.rst) and
+  [doc/release_notes.rst](doc/release_notes.rst); the ECO is recorded in
+  [runs/r20_eco_rev_b.rst](runs/r20_eco_rev_b.rst).
+- Corrections of 1.2: the shift setup slack of `lle_eco1` (+1.105 ns) is
+  on the register-port crossing from `u_regport.access_addr[10]` to
+  `u_regs.access_rdata[0]` through the copied read cone, bounded to 8.0 ns,
+  not on scan links (R20 section 3); the picture of revision B is redrawn
+  from its final DEF, and its caption and R20 say what the added cells are.
 
 Open:
+- The placement spread of the stage margins is 124 ps against the aim of
+  75 ps, so leave one out misses the window at placement (errors 198 and
+  -48 ps), listed in `signoff/pending` as `stage-margin-place-spread`.
+  Clock tree and global route spread 4 and 6 ps.
 - The ECO's stage margins are not checked: the level has no placement,
   clock tree or global route of its own (DR-35).
 - Surviving mutants: the three of release 1.0 at two lanes (none in the new
@@ -86,12 +94,12 @@ Open:
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the release run R22 of commit 9114bf4, which gave the figures of R19, R20
-and R21 again on the same DEFs.
+the release run R24 of commit 45fd02b, which gave the figures of R19, R20
+and R22 again on the same DEFs.
 
-| Target | Limit | lle (R22) | lle_1lane (R22) | lle_eco1 (R22) |
+| Target | Limit | lle (R24) | lle_1lane (R24) | lle_eco1 (R24) |
 |---|---|---|---|---|
-| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift | +0.296 ns func, +1.105 ns shift |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift (max-delay path u_regport.access_addr[12] to u_regs.access_rdata[10]) | +0.296 ns func, +1.105 ns shift (max-delay path u_regport.access_addr[10] to u_regs.access_rdata[0], clk group +20.851 ns) |
 | Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) | +0.117 ns (func fast) |
 | Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns | sdc 23/23, constrained 19/19; port skew 0.067 ns |
 | Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast | 2.369 ns slow, 1.081 ns fast |
@@ -102,13 +110,13 @@ and R21 again on the same DEFs.
 | Die | 3:2, outline | 5.488 mm2 (<= 5.5), aspect 1.500 | 4.555 mm2 (<= 4.6), aspect 1.500 | 5.488 mm2 (<= 5.5), aspect 1.500, abstract equal to 1.0's |
 | Utilization (own check) | 61 to 63% | 61.8% | 62.0% | 61.9% |
 | Static IR drop per rail | <= 3% | 0.05% at 93.3 mW | 0.06% at 52.9 mW | 0.05% at 93.3 mW |
-| DRC and LVS | clean, no waiver | DRC clean in the full deck (6,548 s); LVS 12/12 | DRC clean in the full deck (4,976 s); LVS 12/12 | DRC clean in the full deck (8,682 s); LVS 12/12 |
+| DRC and LVS | clean, no waiver | DRC clean in the full deck (6,081 s); LVS 12/12 | DRC clean in the full deck (3,842 s); LVS 12/12 | DRC clean in the full deck (6,645 s); LVS 12/12 |
 | Cells | about 105,000 / 67,000 | 105,018 | 67,831 | 104,792 resynthesized; 581 added, 232 removed in the layout |
 | ECO goals (frozen check) | added <= 625, removed <= 417, resized and moved 0, nets <= 1,700 | | | 581, 232, 0, 0, 1,506 |
 | Mutants (bars 85%, control 70%) | command's bars | 93.3%, control 95.0% | 96.7%, control 75.0% | 93.3%, control 95.0% |
 | Equivalence, final netlist to RTL (own check) | proved | proved in two steps | proved in two steps | proved in two steps, against the patched RTL |
 | Wire RC fit to extraction | 5%, 90% within 10%, 150 ps | -2.72%, 96.2%, 122 ps | -1.52%, 96.6%, 100 ps | -2.78%, 96.3%, 129 ps |
-| Stage setup margins | error 0 to 150 ps | 3, 74, 71 ps | 144, 70, 64 ps | not applicable (DR-35) |
+| Stage setup margins (set-up 1.3) | error 0 to 150 ps | 13, 77, 78 ps | 136, 73, 71 ps | not applicable (DR-35) |
 
 ## Repository
 
@@ -124,7 +132,7 @@ and R21 again on the same DEFs.
 | `scripts/` | The project's own checks (floorplan, clock tree, SRAM inputs, reset paths, correlation, views, pending list, simulations) |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | Sign-off configuration and locked limits of each level, and the pending list |
-| `doc/` | Specification, interface, plan, units, verification plan, design review, integration notes and release notes |
+| `doc/` | Specification, interface, plan, units, verification plan, design review, integration notes, notes on the flow set-up for later blocks and release notes |
 | `runs/` | Run table, run records, the sign-off record and the layout pictures |
 
 ## Use
@@ -158,6 +166,13 @@ where any of them misses; `SIGNOFF_ARGS=--record` renews
 `LEVEL=lle_eco1` (`lle` is the default), for example `make LEVEL=lle_eco1
 views`. Revision B's sources are the released ones with the patches of
 `eco/` applied in `build/eco1/src` (`make LEVEL=lle_eco1 eco-source`).
+
+`make flow-setup` writes the set-up for later blocks into
+`build/flow/setup/`. `make stage-margins RUNS="..."` derives the stage
+margins from two or more builds with leave one out, and after `make
+correlation`, `make stage-split SPLIT_STAGE=place` compares a stage's
+setup endpoints with the extracted final layout's, split into clock and
+data.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
 (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD with
