@@ -47,9 +47,11 @@ R24 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 (47b9eb5c), `lle_1lane` (f993a12e) and revision B by its ECO (d53c757a)
 byte for byte, and `--record` left `runs/signoff.csv` unchanged. The
 stage model and margins of set-up 1.3 come from run
-R23 ([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)). CI passed
-on a clean clone of commit f1c3d1c in 31 min. The commits after 45fd02b
-change only records, documents and `tools/README.rst`.
+R23 ([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)). `.ci/run`
+with an empty HOME passed on clean clones of commit f1c3d1c in 31 min,
+beside R24, and of commit 34c2c0d, which records R24, in 27 min. The
+commits after 45fd02b change only records, documents and
+`tools/README.rst`.
 
 Closed:
 - Set-up 1.3: the stage reports time the figure of each margin under the
