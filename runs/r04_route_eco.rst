@@ -18,10 +18,10 @@ Two faults were found on the way. The row-buffer macros stood 0.11 um apart
 Metal1 to Metal4 spacing markers between abutted macros that no routing can
 mend. Abutted macros now keep a 1.0 um gap (above the 0.6 um wide-metal
 spacing), and the die stayed 2988.48 x 1992.06 um. Second, the routed
-stages were first timed with no wire parasitics at all: the tool's
-``extract_parasitics`` hands its result to the timer only with
-``-for_timing``. The stage reports, the ECO reports and the clock check now
-use it; the two rows of ``runs.csv`` marked ``no_wire_rc`` (hold -0.49 ns)
+stages were first timed with no wire parasitics at all: the layout tool's
+extraction hands its result to the timer only with an option of its own
+(``tools/README.rst``). The stage reports, the ECO reports and the clock
+check now pass it; the two rows of ``runs.csv`` marked ``no_wire_rc`` (hold -0.49 ns)
 are from that fault and are not real.
 
 ================  ========  ========  =========  =========  =======  ========

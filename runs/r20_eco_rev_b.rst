@@ -206,7 +206,8 @@ every whole run plants it again.
 Each failure below stopped a run of the ECO stage and was fixed in the
 script before the next one.
 
-* laypnr has no Tcl JSON package, so the patch is written as a Tcl file.
+* The layout tool could not read the patch as JSON, so the patch is
+  written as a Tcl file that the ECO stage sources (``tools/README.rst``).
 * The cone cells read the new flops' outputs, so the flops are made first.
 * The sweep met a net it had already destroyed; it now works by net name.
 * The new flops' first places, taken from their data neighbours, lay
