@@ -479,6 +479,19 @@ south centre. The candidate update and the ranking lie in the south-west
 between the candidate banks and the previous profile, and the calibration
 and output units along the east edge, next to the profile window.
 
+The north-west corner of the core, west of row buffer 0 and north of the
+previous profile (0.117 mm2), stays open apart from the register pins at
+its west edge. In R17's layout, the released one, the placer fills it at a
+cell density of about 0.27 with 420 stages of the position delay lines of
+the convolution array and the ridge solver, which are joined only by
+two-pin nets, and with the register port's pin buffers. This costs no
+timing (at least +3.414 ns of setup and +0.415 ns of hold through its
+cells) and about 0.44% of the wire (the record of R16 and R17, section 4),
+so the arrangement keeps it. A region for the register port's ``reg_clk``
+registers next to their pins would shorten its read-data wire but lengthen
+the crossings into the register file, which set the derivative's worst
+shift-mode slack, and is not planned.
+
 The 80 um clock gap follows row buffer 2, and ``clk`` enters at its middle
 (x = 1,645.01 um), 344 um east of the die centre. The pin windows are
 listed below.

@@ -107,3 +107,178 @@ spread over many drivers. It keeps +0.423 ns.
 
 The bench, coverage, mutants, power, IR, DRC and LVS of R17 are recorded
 with the sign-off runs of the derivative.
+
+4. The north-west pocket
+========================
+
+The placement picture of R17 (``r17_units_place.png``) shows registers of
+the convolution array and the ridge solver in the core's north-west corner,
+west of the upper row-buffer row and north of the west macro column. This
+section gives what lies there and why. The figures come from the query
+``r16_r17_pocket_query.tcl``, run on the released layout of ``lle_1lane`` in
+the build of R24 (final DEF sha256 f993a12e, the layout of R17), with R24's
+extraction at the slow corner and the func constraints, and on the flow's
+two global placement databases of the same build. The query changes
+nothing.
+
+4.1 Cells
+---------
+
+The pocket is the core west of row buffer 0 (x = 390.24 um) and north of
+the previous profile (y = 1,422.59 um), 0.117 mm2. The macro arrangement
+of plan section 8.2 leaves it open. The only other objects there are the
+register pins on the west edge, at y = 1,462.8 to 1,531.6 um, the one
+stretch of that edge which the west macro column leaves free.
+
+.. code-block:: text
+
+   pocket   x 10.08 to 390.24 um, y 1422.59 to 1731.24 um, 117336 um2
+   cells    941, 31966 um2 of cells, density 0.272
+     clock tree              77
+     flop                   420
+     hold buffer            157
+     port buffer             35
+     repair buffer           85
+     synthesized logic      105
+     tie cell                62
+   flops by unit
+     u_conv                 163
+     u_ridge                257
+
+Every one of the 420 flops is a stage of the position delay lines, which
+carry each window's column pair, row and frame markers beside its data. In
+the convolution array these are ``v_``, ``open_``, ``h_`` and ``win_pair``
+(93), the same stages of the row (62) and of the first and last markers
+(8). In the ridge solver they are ``tag_q`` (174), ``row_q`` (76) and
+``inside_q`` (7). These registers have no reset, and 60 of the tie cells
+hold their reset pins. Between stages there are hold and repair buffers,
+the enable multiplexers of the ``open_`` stages and the column test in front
+of ``inside_q``. The 35 port buffers belong to
+the register port: the output buffers of ``reg_rdata`` (32) and
+``reg_ack``, and the input buffers of ``reg_req`` and ``reg_rst_n``, at
+their pins.
+
+4.2 Connections
+---------------
+
+Of the signal nets of the pocket's cells, 150 leave it. Followed through
+buffers and inverters, they reach the ports, macros and registers below
+(an excerpt of the query's table, with the nets and their half-perimeter
+wire):
+
+.. code-block:: text
+
+   half-perimeter wire: all signal nets 3584688 um; nets within the pocket 24199 um; 150 nets leaving it 55858 um
+     port reg_rdata                             32     2158 um
+     register u_conv, data                      23     4135 um
+     register u_conv, scan chain                 7     2376 um
+     register u_conv, scan enable               24     2782 um
+     register u_linebuf, data                    3      446 um
+     register u_regport, data                   33    34195 um
+     register u_ridge, data                     26     6730 um
+     macro u_lle.u_linebuf.g_row\[0\]            1       48 um
+     macro u_lle.u_rank.u_prev                   1       48 um
+
+Through their data pins the delay lines meet the rest of their own lines
+just outside the pocket (``v_pair``, ``v_row``, ``open_row``, ``tag_q``,
+``row_q``), the line buffer's ``lb_pair`` where they start, and the
+horizontal filters' ``g_horz``. The scan-enable tree and some scan-chain
+links also pass through the pocket. Two tie cells hold pins of row buffer 0
+and of the previous profile. No net reaches a pixel pin. The longest nets
+are the register port's 33 read-data and acknowledge nets, 34,195 um in
+all. They run from its registers below the lower row-buffer row to the
+output buffers at the pins:
+
+.. code-block:: text
+
+     u_regport.reg_ack                   1     1452 um  x 1025 to 1025 um, y 1028 to 1028 um
+     u_regport.reg_rdata                32    32743 um  x 925 to 1054 um, y 990 to 1036 um
+
+The pair and row bits of the delay lines start at the west end of the band
+between the row-buffer rows and run into the pocket. They leave it through
+the channel east of the previous profile, towards the ridge solver's last
+stages next to the candidate table. Stages are counted along the whole
+line, from ``v_`` stage 1 to the ridge solver's last:
+
+.. code-block:: text
+
+   delay line pair 10 bits x 31 stages, 238 stages in the pocket; first stage at (423, 1445), last at (334, 517) um; stage to stage 19341 um, first to last 10168 um
+              longest hop 523 um: bit 1, stage 26 (222, 1495) to 27 (284, 1034) um
+   delay line row  10 bits x 28 stages, 138 stages in the pocket; first stage at (467, 1400), last at (368, 524) um; stage to stage 16468 um, first to last 9770 um
+              longest hop 530 um: bit 6, stage 24 (306, 1404) to 25 (310, 879) um
+
+The stages crowd in the pocket and cross the channel in a few long hops of
+up to 530 um.
+
+4.3 Cause
+---------
+
+The pocket is a region that the macro arrangement leaves open. The
+placer's density spreading fills it with the delay lines, the cells that
+the fewest nets hold.
+
+* Already at the first global placement, before the pins were placed and
+  before the scan chains were stitched (each scan input still looped to
+  its own output), 270 of the 420 flops lay in the pocket. The second
+  global placement, with pins and chains, put 418 there. So neither the
+  register pins nor the scan chains drew them. They have no reset, so no
+  reset tree pulls them. None of their nets reaches a pixel pin. The query
+  on the two databases gave:
+
+  .. code-block:: text
+
+     first global placement:   cells    626, 19821 um2 of cells, density 0.169
+                               flop                   270
+                               u_conv                 112
+                               u_ridge                158
+     second global placement:  cells    1078, 31464 um2 of cells, density 0.268
+                               flop                   418
+                               u_conv                 162
+                               u_ridge                256
+
+* At the first placement the band at the lines' start and the channel
+  that they take south were near the placer's target density of 0.594
+  (the flow's placement log), and the pocket was far below it:
+
+  .. code-block:: text
+
+     density pocket   x 10.08 to 390.24 um, y 1422.59 to 1731.24 um: 96404 um2 open to placement, cell density 0.206
+     density band     x 390.24 to 792.85 um, y 1304.63 to 1508.22 um: 49823 um2 open to placement, cell density 0.558
+     density channel  x 229.85 to 390.24 um, y 737.10 to 1422.59 um: 70439 um2 open to placement, cell density 0.549
+
+* A delay line's stages are joined by two-pin nets with no logic between
+  them, and their paths keep several nanoseconds of slack. The wire of such
+  a line does not depend on how its stages are spread along its path, and
+  timing-driven placement has no reason to weight their nets. Moving
+  stages into the open corner therefore cost the placer only the wire into
+  the pocket and back out. The spreading moved these cells first, away from the crowded band
+  and channel.
+
+4.4 Cost
+--------
+
+The pocket costs no timing. Over the data pins of its cells, the worst
+setup slack at the slow corner on the extraction is +3.414 ns. It is an
+enable path from ``u_conv.flush[0]`` to ``u_conv.open_pair[27]``. The worst
+hold slack is +0.415 ns, from ``row_q[10][7]`` to ``row_q[11][7]`` of the
+ridge solver. The block's own worst slacks are +0.413 and +0.309 ns. The
+register port's input paths through the pocket keep +6.808 ns of setup and
++0.822 ns of hold. The clock does not lose either: the pocket's flops see
+``clk`` at 2.739 ns on average (2.690 to 2.835 ns), and all 7,799 ``clk``
+flops at 2.742 ns (2.670 to 2.846 ns).
+
+It costs some wire. Stage to stage, the pair and row lines are
+15,871 um longer than their first-to-last distances, which is 0.44% of
+the block's 3,584,688 um of half-perimeter wire and an upper bound on the
+detour. R17's global-route overflows lie in the clock gap, not here. The
+register port's 34,195 um of read-data wire spans the distance between its
+registers and its pins, and would be the same with the pocket empty.
+
+No change to the floorplan is justified by these figures. Keeping the
+lines out of the pocket, with a placement blockage or a region, would only
+move them back into the band and the channel, which are near the target
+density. Putting the register port's ``reg_clk`` registers in the pocket,
+next to their pins, would shorten the read-data wire. But it would lengthen
+the register-port crossings into ``u_regs``, whose 8.0 ns maximum delay
+sets the derivative's worst shift-mode slack (+1.604 ns, run R24). The
+derivative's section of the plan records the pocket and this decision.
