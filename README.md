@@ -51,7 +51,7 @@ R23 ([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)). `.ci/run`
 with an empty HOME passed on clean clones of commit f1c3d1c in 31 min,
 beside R24, and of commit 34c2c0d, which records R24, in 27 min. The
 commits after 45fd02b change only records, documents and
-`tools/README.rst`.
+`tools/README.rst`: the README's CI line, and the corrections of 1.3 below.
 
 Closed:
 - Set-up 1.3: the stage reports time the figure of each margin under the
@@ -77,8 +77,23 @@ Closed:
   `u_regs.access_rdata[0]` through the copied read cone, bounded to 8.0 ns,
   not on scan links (R20 section 3); the picture of revision B is redrawn
   from its final DEF, and its caption and R20 say what the added cells are.
+- Corrections of 1.3: the records of R04 and R20 no longer name the
+  layout tool or its option; the detail is in `tools/README.rst`. A search
+  of every committed file outside `tools/` for the four tools' names and
+  executables found only that R20 item; R04 named the tool's option. The
+  north-west pocket of `lle_1lane` is explained in the record of R16 and
+  R17, section 4, from a query of the released layout
+  (`runs/r16_r17_pocket_query.tcl`): the placer's density spreading puts
+  420 position delay-line stages of the convolution array and the ridge
+  solver there, beside the register port's 35 pin buffers. It costs no
+  timing (+3.414 ns setup, +0.415 ns hold through its cells) and 0.44% of
+  the wire, so the floorplan keeps it (plan section 8.2).
 
 Open:
+- Three layout scripts outside `tools/` pass the layout tool's own
+  extraction option (`tools/README.rst`, Layout). Moving it behind a
+  setting of `tools/tools.mk` changes the inputs of the stage reports and
+  of the revision B ECO, so it waits for the next release of the set-up.
 - The placement spread of the stage margins is 124 ps against the aim of
   75 ps, so leave one out misses the window at placement (errors 198 and
   -48 ps), listed in `signoff/pending` as `stage-margin-place-spread`.
