@@ -52,6 +52,8 @@ with an empty HOME passed on clean clones of commit f1c3d1c in 31 min,
 beside R24, and of commit 34c2c0d, which records R24, in 27 min. The
 commits after 45fd02b change only records, documents and
 `tools/README.rst`: the README's CI line, and the corrections of 1.3 below.
+`.ci/run` with an empty HOME passed on a clean clone of commit fa0a8c1,
+which holds those corrections, in 26 min.
 
 Closed:
 - Set-up 1.3: the stage reports time the figure of each margin under the
