@@ -129,13 +129,14 @@ SRAMs are not tested by the block: their BIST pins are tied inactive and
 their enables are held off while ``scan_en`` is high, so a memory test
 needs the chip's own means.
 
-The register port needs no relation between ``reg_clk`` and ``clk``. The
-host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while
-``reg_req`` is high, and may raise a new request only after ``reg_ack`` has
-fallen. Every access raises ``reg_ack`` within 110 ``reg_clk`` cycles of
-the first edge that samples ``reg_req`` high at the nominal clocks, and
-within 5 outside the calibration window (interface section 5). Inputs are
-budgeted 18 ns and outputs 18 ns of the 40 ns ``reg_clk`` period.
+``reg_clk`` runs at 20 to 25 MHz (period 40 to 50 ns), asynchronous to
+``clk``. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
+while ``reg_req`` is high, and may raise a new request only after
+``reg_ack`` has fallen. Every access raises ``reg_ack`` within 110
+``reg_clk`` cycles of the first edge that samples ``reg_req`` high at the
+nominal clocks, and within 5 outside the calibration window (interface
+section 5). Inputs are budgeted 18 ns and outputs 18 ns of the 40 ns
+``reg_clk`` period at 25 MHz.
 
 7. Single-lane derivative
 =========================

@@ -26,7 +26,7 @@ Port            Dir Width Clock     Side Function
 ``prof_tdata``  out 64    clk       E    Two points, see the specification
 ``prof_tlast``  out 1     clk       E    Last beat of a profile (beat 511)
 ``prof_tuser``  out 1     clk       E    First beat of a profile (beat 0)
-``reg_clk``     in  1               W    Register clock, 25 MHz
+``reg_clk``     in  1               W    Register clock, 20 to 25 MHz
 ``reg_rst_n``   in  1     async     W    Register-port reset, active low
 ``reg_req``     in  1     reg_clk   W    Request, four-phase
 ``reg_we``      in  1     reg_clk   W    Write when high, read when low
@@ -60,8 +60,9 @@ LANES  Transfers per row   Row time
 
 There is no backpressure. ``pix_sof``, ``pix_eol`` and ``pix_eof`` are read
 only in cycles with ``pix_valid`` high. The readout normally sends the rows of
-a frame back to back and leaves at least one row time idle after each frame,
-but ``pix_valid`` may also be low between any two transfers.
+a frame back to back. It must leave at least one row time idle after the last
+transfer of each frame, and ``pix_valid`` may also be low between any two
+transfers.
 
 A frame has R rows, with R from 8 to 1,024. The markers must appear as
 follows:
@@ -90,6 +91,8 @@ Transfer of row 1,024 (no ``pix_eof`` by row 1,023)   ``MARKER_ERR``     Dropped
 Transfer without ``pix_sof`` after a good ``pix_eof`` ``MARKER_ERR``     Ignored until ``pix_sof``
 Transfer without ``pix_sof`` after a reset or a drop  none               Ignored until ``pix_sof``
 ===================================================== ================== =====
+
+A transfer that meets several conditions sets the flag of each.
 
 A ``pix_sof`` always starts a new frame at row 0, transfer 0, also when the
 same transfer breaks another rule of the table. The checks of that transfer
@@ -150,8 +153,9 @@ Address  Name         Type Reset    Bits and function
 ======== ============ ==== ======== ============================================
 0x0000   ID           RO   4C4C4502 Block identifier, 4C4C4501 in release 1.x
 0x0001   STATUS       W1C  0        [0] LINE_ERR, [1] MARKER_ERR, [2] OVERFLOW,
-                                    sticky, cleared by writing 1; [3] ARMED
-                                    (read only)
+                                    sticky, cleared by writing 1; an event in
+                                    the cycle of the clearing write leaves its
+                                    flag set; [3] ARMED (read only)
 0x0002   COMMIT       WO   0        [0] 1 arms the shadow set, reads 0
 0x0003   PROFILES     RO   0        Profiles sent, wraps at 2^32
 0x0004   POINTS       RO   0        Revision B only. [9:0] columns with a point
@@ -180,6 +184,10 @@ Address  Name         Type Reset    Bits and function
 to
 0x1FFF
 ======== ============ ==== ======== ============================================
+
+A STATUS flag reads 1 from the third ``clk`` cycle after its event: the
+transfer that breaks a rule of section 2, or for OVERFLOW the skipped frame's
+first update.
 
 4.3 Shadow set and commit
 -------------------------
@@ -273,8 +281,7 @@ offers. The rules are:
   for the transfer, however long.
 * A core reset clears POINTS to 0, also in the middle of a profile. The
   beats of a profile cut by the reset are never counted, so POINTS reads 0
-  until the last beat of the next whole profile is transferred. A
-  register-port reset alone leaves POINTS unchanged.
+  until the last beat of the next whole profile is transferred.
 * A frame skipped by an overflow gives no profile and leaves POINTS
   unchanged.
 * A read returns the value that POINTS held in some ``clk`` cycle between
@@ -337,7 +344,8 @@ control registers of the core are cleared as it enters reset, and the sweeps
 of section 6.1 run after it leaves.
 
 ``reg_rst_n`` must be held low for at least 4 ``reg_clk`` cycles, with
-``reg_clk`` running.
+``reg_clk`` running. Otherwise ``reg_clk`` may stop while ``reg_req`` and
+``reg_ack`` are both low.
 
 6.1 Core reset
 --------------
@@ -388,4 +396,5 @@ The core keeps running frames. An access that the core has already seen is
 completed whole in the core domain, and the completion is dropped by the
 register port. An access that the core has not yet seen is either completed
 whole or not performed at all. After the reset ends, a new request waits
-until the core has finished any access in flight, and is then performed.
+until the core has finished any access in flight, and is then performed. A
+register-port reset alone changes no register of the core.

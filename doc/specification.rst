@@ -73,23 +73,24 @@ lane, and "pair index" is q.
 
 The clocks and modes are listed below.
 
-=========== =========== ======= =============================================
-Name        Kind        Period  Use
-=========== =========== ======= =============================================
-``clk``     core clock  8.0 ns  Datapath, SRAMs and register file
-``reg_clk`` register    40.0 ns Register port only, asynchronous to ``clk``
-``func``    mode                ``test_mode`` = 0, ``scan_en`` = 0
-``shift``   mode                ``test_mode`` = 1, ``scan_en`` = 1, both
-                                clocks at 40.0 ns
-=========== =========== ======= =============================================
+=========== =========== ================ =======================================
+Name        Kind        Period           Use
+=========== =========== ================ =======================================
+``clk``     core clock  8.0 ns           Datapath, SRAMs and register file
+``reg_clk`` register    40.0 to 50.0 ns  Register port only, 20 to 25 MHz,
+                                         asynchronous to ``clk``
+``func``    mode                         ``test_mode`` = 0, ``scan_en`` = 0
+``shift``   mode                         ``test_mode`` = 1, ``scan_en`` = 1,
+                                         both clocks at 40.0 ns
+=========== =========== ================ =======================================
 
-The core reset ``rst_n`` is asserted and released on ``clk`` edges, so that
-no SRAM input changes inside a memory's hold window and every access that a
-memory has begun is completed whole. A core reset leaves the row buffers
-undefined, clears the candidate table and the previous profile with a sweep
-of 512 cycles, and keeps every calibration coefficient. The register-port
-reset ``reg_rst_n`` is asserted asynchronously. The interface document gives
-the timing of both resets in its section 6.
+The core reset ``rst_n`` is synchronized to ``clk``, so that the core enters
+and leaves reset on ``clk`` edges, no SRAM input changes inside a memory's
+hold window and every access that a memory has begun is completed whole. A
+core reset leaves the row buffers undefined, clears the candidate table and
+the previous profile with a sweep of 512 cycles, and keeps every calibration
+coefficient. The register-port reset ``reg_rst_n`` is asserted asynchronously.
+The interface document gives the timing of both resets in its section 6.
 
 4. Fixed-point formats
 ======================

@@ -172,9 +172,9 @@ module lle_regs (
 
   // After a core reset the first access waits SETTLE_CYCLES. A request seen
   // again after the reset may have been completed before it, and the register
-  // port may still be capturing that read data. The wait covers its two-flop
-  // synchronizer and capture edge (four reg_clk periods), so the held read
-  // data never changes under it.
+  // port may capture that read data up to three reg_clk periods later. The
+  // repeated read changes it at the earliest 24 clk cycles (192 ns) after the
+  // completion, beyond three periods of the slowest reg_clk (150 ns, 20 MHz).
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 5'd0;
