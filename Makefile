@@ -59,6 +59,8 @@ RTL_INCLUDE := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+export LLE_CAPACITANCE_SLOW := $(shell sed -n 's/^export LLE_CAPACITANCE_SLOW *= *//p' flow/config.mk)
+export LLE_CAPACITANCE_FAST := $(shell sed -n 's/^export LLE_CAPACITANCE_FAST *= *//p' flow/config.mk)
 FILL_CELLS        := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
 # stamp NAME FILES SETTINGS
@@ -277,11 +279,21 @@ check-utilization: $(FINAL)/stage.ok
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(LEVEL).def --floorplan $(FLOORPLAN_JSON) \
 	    --tech $(BUILD)/tech/tech.json --config flow/config.mk --stage final --figure $(CHECKS)/utilization.txt
 
-# Insertion delay, skew, SRAM lead and tree slew of clk, by mode
-check-clock: $(FINAL)/stage.ok
+# Insertion delay, skew, SRAM lead and tree slew of clk, by mode, on the
+# views' slow and fast extraction
+define clock_check
+	LLE_CHECK_MODE=$(1) LLE_CHECK_DEF=$(FINAL)/$(LEVEL).def LLE_CHECK_SDC=$(ROOT)/constraints/lle_$(1).sdc \
+	LLE_CHECK_SPEF_SLOW=$(VIEWS)/$(LEVEL)_slow.spef LLE_CHECK_SPEF_FAST=$(VIEWS)/$(LEVEL)_fast.spef \
+	LLE_CHECK_REPORT=$(CHECKS)/clock_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) TECH_MACRO_LEFS="$(TECH_MACRO_LEFS)" \
+	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" TECH_FAST_LIB_FILES="$(TECH_FAST_LIB_FILES)" \
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_$(1).log 2>&1 \
+	|| { grep -E "FAIL|ERROR|Error" $(CHECKS)/clock_$(1).log | head -20; exit 1; }
+endef
+
+check-clock: $(FINAL)/stage.ok $(VIEWS)/$(LEVEL)_slow.spef $(VIEWS)/$(LEVEL)_fast.spef
 	@mkdir -p $(CHECKS)
-	$(call run_clock_check,func,$(FINAL)/$(LEVEL).odb)
-	$(call run_clock_check,shift,$(FINAL)/$(LEVEL).odb)
+	$(call clock_check,func)
+	$(call clock_check,shift)
 
 # Supply feed points of the sign-off configuration against the final grid
 check-feeds: $(FINAL)/stage.ok

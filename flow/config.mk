@@ -25,6 +25,13 @@ export SLOW_LIB_FILES  = $(TECH_SLOW_LIB_FILES)
 export FAST_LIB_FILES  = $(TECH_FAST_LIB_FILES)
 export LIB_FILES       = $(TECH_SLOW_LIB_FILES)
 
+# Extracted wires are timed with the kit's nominal rules and the capacitance
+# spread by that of the kit's other rule sets, 12% up for max RC at the slow
+# corner and 12% down for min RC at the fast corner; resistance stays
+# nominal. Stage reports, views and checks take these factors.
+export LLE_CAPACITANCE_SLOW = 1.12
+export LLE_CAPACITANCE_FAST = 0.88
+
 # ============================================================================
 # Synthesis
 # ============================================================================

@@ -31,9 +31,28 @@ source $::env(LLE_TECH_DIR)/rc.tcl
 write_def $out/$::env(LLE_LEVEL).def
 file copy -force $odb $out/$::env(LLE_LEVEL).odb
 
-# Parasitics: placement, global routes or extraction
+# Parasitics: placement, global routes or extraction. An extracted stage is
+# timed as sign-off times it: one nominal extraction, and at each corner
+# the wire capacitance scaled by that corner's factor.
 if {$routed} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set nominal $out/extracted.spef
+    write_spef $nominal
+    foreach corner {slow fast} {
+        set factor $::env(LLE_CAPACITANCE_[string toupper $corner])
+        set scaled $out/extracted_$corner.spef
+        exec sed "1,/^\\*NAME_MAP/s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $nominal > $scaled
+        set file [open $scaled]
+        set header [read $file 4096]
+        close $file
+        if {![regexp -line "^\\*C_UNIT $factor PF\$" $header]} {
+            puts "FAIL: $corner: the extraction's C_UNIT is not 1 PF, so it cannot be scaled by $factor"
+            exit 1
+        }
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+    file delete $nominal
 } elseif {$stage eq "grt"} {
     estimate_parasitics -global_routing
 } elseif {$placed} {

@@ -19,12 +19,10 @@ VIEWS_LIBS_slow = $(TECH_SLOW_LIB_FILES)
 VIEWS_LIBS_typ  = $(subst _slow_1p08V_125C.lib,_typ_1p20V_25C.lib,$(TECH_SLOW_LIB_FILES))
 VIEWS_LIBS_fast = $(TECH_FAST_LIB_FILES)
 
-# Sign-off extracts with the kit's nominal rules and spreads the capacitance
-# by that of the kit's other rule sets, 12% up for max RC at the slow corner
-# and 12% down for min RC at the fast corner; resistance stays nominal.
-VIEWS_RCX_RULES       = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-VIEWS_CAPACITANCE_slow = 1.12
-VIEWS_CAPACITANCE_fast = 0.88
+# Nominal rules, with the corner capacitance of flow/config.mk
+VIEWS_RCX_RULES        = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+VIEWS_CAPACITANCE_slow = $(LLE_CAPACITANCE_SLOW)
+VIEWS_CAPACITANCE_fast = $(LLE_CAPACITANCE_FAST)
 
 VIEW_FILES = $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).lef \
              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) \

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
 # check_clock_tree.tcl    Insertion delay, skew and slew of the clk tree
 # ----------------------------------------------------------------------------
-# One session for each mode, with both corners. A sink's arrival is taken
-# midway between its early and late arrival, as for the port budgets, so the
-# 5% derates do not count as skew. Every failure is printed with FAIL and
-# the script exits non-zero.
+# One session for each mode, with both corners. Each corner is timed on the
+# views' extraction with its own wire capacitance, as sign-off times it. A
+# sink's arrival is taken midway between its early and late arrival, as for
+# the port budgets, so the 5% derates do not count as skew. Every failure is
+# printed with FAIL and the script exits non-zero.
 set mode       $::env(LLE_CHECK_MODE)
 set report     $::env(LLE_CHECK_REPORT)
 set clock_name clk
@@ -17,6 +18,11 @@ set max_lead      0.3
 # ============================================================================
 # Design
 # ============================================================================
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef $::env(TECH_MACRO_LEFS) {
+    read_lef $lef
+}
 define_corners {*}$corners
 foreach lib $::env(TECH_SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
@@ -24,18 +30,10 @@ foreach lib $::env(TECH_SLOW_LIB_FILES) {
 foreach lib $::env(TECH_FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
-read_db $::env(LLE_CHECK_ODB)
+read_def $::env(LLE_CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(LLE_CHECK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LLE_TECH_DIR)/rc.tcl
-
-# A database before routing is judged on placement estimates
-if {[info exists ::env(LLE_CHECK_PLACED)] && $::env(LLE_CHECK_PLACED)} {
-    estimate_parasitics -placement
-} else {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
 
 set failures 0
 set out [open $report w]
@@ -46,6 +44,28 @@ proc note {text} {
 proc fail {text} {
     incr ::failures
     note "FAIL: $text"
+}
+
+# Wire capacitance of each corner: the SPEF file's unit must carry the
+# corner's factor
+foreach corner $corners {
+    set spef $::env(LLE_CHECK_SPEF_[string toupper $corner])
+    set expected "$::env(LLE_CAPACITANCE_[string toupper $corner]) PF"
+    set file [open $spef]
+    set unit ""
+    while {[gets $file line] >= 0 && ![string match "\\*NAME_MAP*" $line]} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value scale]} {
+            set unit "$value $scale"
+        }
+    }
+    close $file
+    if {$unit ne $expected} {
+        fail "$corner: [file tail $spef] has C_UNIT '$unit', not '$expected'"
+        close $out
+        exit 1
+    }
+    read_spef -corner $corner $spef
+    note "$corner  wire capacitance unit $unit, [file tail $spef]"
 }
 
 # ============================================================================
