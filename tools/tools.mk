@@ -77,15 +77,6 @@ define run_eco
 	|| { tail -30 $(3)/eco.log; exit 1; }
 endef
 
-# run_clock_check MODE ODB: the clk tree of the final layout in one mode
-define run_clock_check
-	LLE_CHECK_MODE=$(1) LLE_CHECK_ODB=$(2) LLE_CHECK_SDC=$(ROOT)/constraints/lle_$(1).sdc \
-	LLE_CHECK_REPORT=$(CHECKS)/clock_$(1).txt PLATFORM_DIR=$(PLATFORM_DIR) LLE_TECH_DIR=$(BUILD)/tech \
-	TECH_SLOW_LIB_FILES="$(TECH_SLOW_LIB_FILES)" TECH_FAST_LIB_FILES="$(TECH_FAST_LIB_FILES)" \
-	$(LAYPNR) -threads $(NUM_CORES) -exit $(ROOT)/scripts/check_clock_tree.tcl > $(CHECKS)/clock_$(1).log 2>&1 \
-	|| { grep -E "FAIL|ERROR|Error" $(CHECKS)/clock_$(1).log | head -20; exit 1; }
-endef
-
 # The timer's warnings for a constraint whose objects match nothing
 UNMATCHED_CONSTRAINT = STA-(0363|0364|0365|0366|0367|0471)
 
