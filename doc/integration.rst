@@ -71,20 +71,25 @@ straps, and TopMetal2 is left to the chip.
 
 The block's own insertion delay and skew of ``clk`` on the final layout
 are listed below, measured by ``make check-clock`` over every flip-flop and
-SRAM clock pin (run R12). The SRAM clock pins lead their registers by 0.20
-to 0.27 ns at the slow corner, by design.
+SRAM clock pin with each corner's wire capacitance (run R25). The SRAM
+clock pins lead their registers by 0.198 to 0.275 ns at the slow corner, by
+design.
 
 ======== ============= ========== ===============================
 Corner   Insertion     Skew       Mean arrival at the registers
 ======== ============= ========== ===============================
-slow     2.369 ns      0.337 ns   2.293 ns
-fast     1.081 ns      0.166 ns   1.038 ns
+slow     2.421 ns      0.344 ns   2.338 ns
+fast     1.054 ns      0.161 ns   1.013 ns
 ======== ============= ========== ===============================
+
+Revision B (section 9) gives the same insertion and skew, 2.420 and
+0.344 ns at the slow corner, with a mean arrival of 2.340 ns.
 
 The readout and the packetizer are balanced to 3.0 ns of insertion on
 system-synchronous links. The chip pads the block's clock pin so that the
 block's mean register arrival plus the pad equals 3.0 ns at the slow corner,
-which is 0.71 ns with these figures, and the port budgets of the
+which is 0.66 ns with these figures, for release 1.0 and revision B alike,
+and the port budgets of the
 specification count from that mean arrival. The timing models carry the
 block's own latency, so the chip's tree can be balanced against them. The
 own checks do not measure the insertion of ``reg_clk``; the register port
@@ -169,15 +174,15 @@ Test         south  1,695 to 1,809       Metal2      ``test_mode``,
 ============ ====== ==================== =========== ======================
 
 The block's own insertion delay and skew of ``clk``, over every flip-flop
-and SRAM clock pin, are listed below (run R17). The chip pads the clock pin
-to 3.0 ns as for ``lle``, which here is 0.43 ns against the mean register
+and SRAM clock pin, are listed below (run R25). The chip pads the clock pin
+to 3.0 ns as for ``lle``, which here is 0.39 ns against the mean register
 arrival at the slow corner.
 
 ======== ============= ========== ===============================
 Corner   Insertion     Skew       Mean arrival at the registers
 ======== ============= ========== ===============================
-slow     2.658 ns      0.359 ns   2.566 ns
-fast     1.194 ns      0.158 ns   1.157 ns
+slow     2.710 ns      0.380 ns   2.611 ns
+fast     1.166 ns      0.154 ns   1.129 ns
 ======== ============= ========== ===============================
 
 The supply straps follow section 4, with 408 VDD and 374 VSS feed points at

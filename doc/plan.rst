@@ -32,8 +32,9 @@ row-buffer macros, about 100 um west of the centre (section 5.1). The tree is bu
 ``sg13g2_buf_16`` with ``sg13g2_inv_4`` as its inverter, at most 300 um
 between tree cells, with its trunks on Metal4 and Metal5 and a skew bound of
 0.3 ns. ``sg13g2_slgcp_1`` is the only clock gate. On the final layout the
-insertion delay is 2.421 ns and the skew 0.363 ns at the slow corner (run
-R08); a first tree of smaller buffers at 150 um gave 4.5 ns (run R03). The insertion
+insertion delay is 2.421 ns and the skew 0.344 ns at the slow corner, with
+the slow corner's wire capacitance (run R25); a first tree of smaller
+buffers at 150 um gave 4.5 ns (run R03). The insertion
 delay must stay at or below 3.0 ns and the skew at or below 0.6 ns over every
 sink of ``clk``, SRAM clock pins included, at every corner. The chip balances
 the readout and the packetizer to 3.0 ns, so the block's own insertion must
