@@ -36,7 +36,10 @@ run was killed for memory and gives no row. R22 is the release run of 1.2
 again, ``make signoff`` of all three levels from a clean clone of commit
 9114bf4, two levels at a time; all three passed sign-off. R24 is the
 release run of set-up 1.3, the same from a clean clone of commit 45fd02b,
-with the same three layouts; all three passed sign-off.
+with the same three layouts; all three passed sign-off. R25 is the same
+again from a clean clone of commit 6211691, whose clock-tree check and
+routed stage reports time each corner with its wire capacitance; its
+stage figures are in its record, section 4.
 
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 Run    Stage      WNS    TNS      Hold     Hold     Overflow Router   Cells   Area      Util.
@@ -101,6 +104,9 @@ R22    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,
 R24    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
 R24    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
 R24    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
+R25    lle_eco1   +0.296 0        +0.326   +0.117   --       0        104,792 1,748,819 0.619
+R25    lle_1lane  +0.413 0        +0.309   +0.089   --       0        67,831  1,182,446 0.620
+R25    lle        +0.296 0        +0.326   +0.117   --       0        105,018 1,744,914 0.618
 ====== ========== ====== ======== ======== ======== ======== ======== ======= ========= =====
 
 R23 re-timed the stage databases of R22 under the stage model and made no

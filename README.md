@@ -39,30 +39,47 @@ cones take. The final layouts of `lle` and `lle_1lane` are in
 
 ## Status
 
-**Release 1.3 is signed off in run R24: SIGNOFF PASS for `lle` (29 checks), `lle_1lane` (29) and `lle_eco1` (31), every own check passing, with the final DEFs of releases 1.0, 1.1 and 1.2.**
-R24 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-45fd02b with an empty `build/` (3 h 22 min; record
-[runs/r24_release_1_3.rst](runs/r24_release_1_3.rst), release notes
-[doc/release_notes_1_3.rst](doc/release_notes_1_3.rst)). It rebuilt `lle`
-(47b9eb5c), `lle_1lane` (f993a12e) and revision B by its ECO (d53c757a)
-byte for byte, and `--record` left `runs/signoff.csv` unchanged. The
-stage model and margins of set-up 1.3 come from run
-R23 ([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)). `.ci/run`
-with an empty HOME passed on clean clones of commit f1c3d1c in 31 min,
-beside R24, and of commit 34c2c0d, which records R24, in 27 min. The
-commits after 45fd02b change only records, documents and
-`tools/README.rst`: the README's CI line, and the corrections of 1.3 below.
-`.ci/run` with an empty HOME passed on a clean clone of commit fa0a8c1,
-which holds those corrections, in 26 min.
+**Release 1.3 is signed off again in run R25: SIGNOFF PASS for `lle` (29 checks), `lle_1lane` (29) and `lle_eco1` (31), every own check passing, with the final DEFs of releases 1.0, 1.1 and 1.2.**
+R25 is `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+6211691 with an empty `build/` (2 h 21 min; record
+[runs/r25_clock_check_corners.rst](runs/r25_clock_check_corners.rst)).
+Its clock-tree check and routed stage reports time each corner with that
+corner's wire capacitance, as sign-off does. It rebuilt `lle` (47b9eb5c),
+`lle_1lane` (f993a12e) and revision B by its ECO (d53c757a) byte for
+byte, and `--record` left `runs/signoff.csv` unchanged. The stage model
+and margins of set-up 1.3 come from run R23
+([runs/r23_stage_margins.rst](runs/r23_stage_margins.rst)); the release
+notes of 1.3 are in [doc/release_notes_1_3.rst](doc/release_notes_1_3.rst).
+`.ci/run` with an empty HOME passed on a clean clone of commit 6211691 in
+24 min, beside R25. The commits after 6211691 change only documents,
+records and this README.
 
 Closed:
+- Clock-tree check on corner capacitance (R25): `make check-clock` times
+  the slow corner on the views' SPEF with every wire capacitance scaled by
+  1.12 and the fast corner by 0.88, as sign-off and the views do, and fails
+  unless each file carries its corner's factor. The routed stage reports,
+  whose final figures `make check-pending` holds to `signoff/pending`, do
+  the same with their own extraction. On the same layouts the slow
+  insertion rose by 51 to 52 ps and the slow skew by 7 to 21 ps against
+  the old check (table below; integration notes, sections 3 and 7), and
+  every cap is met.
+- Specification rules: `reg_clk` runs at 20 to 25 MHz (40 to 50 ns), where
+  the register port's reset and read rules hold; the readout must leave one
+  row time idle after each frame; a transfer that breaks several rules sets
+  each flag; a STATUS flag reads 1 from the third `clk` cycle after its
+  event, and an event in the cycle of its clearing write leaves it set; a
+  register-port reset alone changes no core register; `reg_clk` may stop
+  while `reg_req` and `reg_ack` are both low; `rst_n` is synchronized to
+  `clk` (interface sections 2, 4.2, 6 and 6.2, specification section 3,
+  integration notes section 6).
 - Set-up 1.3: the stage reports time the figure of each margin under the
   stage model (`flow/stage_model.tcl`, func mode with `scan_en` at 0), and
   the margins come from the final layouts of `lle` and `lle_1lane` on the
   current wire RC: -0.114, +0.039 and +0.060 ns, errors 13, 77 and 78 ps
   on `lle` and 136, 73 and 71 ps on `lle_1lane`. `make
-  check-stage-margins` passes on both in R24 and fails with every margin
-  moved by 0.2 ns. `make flow-setup` hands out the model, the version,
+  check-stage-margins` passes on both in R24 and R25 and fails with every
+  margin moved by 0.2 ns. `make flow-setup` hands out the model, the version,
   the derivation record and the notes for later blocks.
 - Diagnosis of the placement error (R23): the repair after the clock tree
   rewrites the data paths and sets each block's final worst path. The
@@ -92,10 +109,16 @@ Closed:
   the wire, so the floorplan keeps it (plan section 8.2).
 
 Open:
-- Three layout scripts outside `tools/` pass the layout tool's own
-  extraction option (`tools/README.rst`, Layout). Moving it behind a
-  setting of `tools/tools.mk` changes the inputs of the stage reports and
-  of the revision B ECO, so it waits for the next release of the set-up.
+- Two layout scripts outside `tools/`, the stage report and revision B's
+  ECO, pass the layout tool's own extraction option (`tools/README.rst`,
+  Layout). It moves behind a setting of `tools/tools.mk` in the next
+  release of the set-up.
+- The timing ECO of `lle` and `lle_1lane` and revision B's ECO repair on
+  the nominal extraction at both corners, so they aim at slow wires 12%
+  lighter and fast wires 12% heavier than sign-off times. The final stage
+  reports and sign-off time the result with each corner's capacitance and
+  find it met. Changing them would change the released layouts (R25
+  section 5).
 - The placement spread of the stage margins is 124 ps against the aim of
   75 ps, so leave one out misses the window at placement (errors 198 and
   -48 ps), listed in `signoff/pending` as `stage-margin-place-spread`.
@@ -113,16 +136,16 @@ Open:
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the release run R24 of commit 45fd02b, which gave the figures of R19, R20
-and R22 again on the same DEFs.
+the release run R25 of commit 6211691, which gave the sign-off figures of
+R19, R20, R22 and R24 again on the same DEFs.
 
-| Target | Limit | lle (R24) | lle_1lane (R24) | lle_eco1 (R24) |
+| Target | Limit | lle (R25) | lle_1lane (R25) | lle_eco1 (R25) |
 |---|---|---|---|---|
 | Setup at slow (1.08 V, 125 C), 5% OCV, 240 ps | slack >= 0 | +0.296 ns func, +2.558 ns shift (max-delay path rst_n to u_regs.ke0[7] recovery, clk group +20.972 ns) | +0.413 ns func, +1.604 ns shift (max-delay path u_regport.access_addr[12] to u_regs.access_rdata[10]) | +0.296 ns func, +1.105 ns shift (max-delay path u_regport.access_addr[10] to u_regs.access_rdata[0], clk group +20.851 ns) |
 | Hold at slow and fast, 50 ps | slack >= 0 | +0.117 ns (func fast) | +0.089 ns (func fast) | +0.117 ns (func fast) |
 | Port budgets, drivers, loads | specification section 3 | sdc 23/23, constrained 19/19; port skew 0.065 ns | sdc 23/23, constrained 19/19; port skew 0.095 ns | sdc 23/23, constrained 19/19; port skew 0.067 ns |
-| Insertion delay of clk, all sinks (own check) | <= 3.0 ns | 2.369 ns slow, 1.081 ns fast | 2.658 ns slow, 1.194 ns fast | 2.369 ns slow, 1.081 ns fast |
-| Skew of clk, all sinks (own check) | <= 0.6 ns | 0.337 ns slow, 0.166 ns fast | 0.359 ns slow, 0.158 ns fast | 0.337 ns slow, 0.166 ns fast |
+| Insertion delay of clk, all sinks (own check, corner capacitance) | <= 3.0 ns | 2.421 ns slow, 1.054 ns fast | 2.710 ns slow, 1.166 ns fast | 2.420 ns slow, 1.054 ns fast |
+| Skew of clk, all sinks (own check, corner capacitance) | <= 0.6 ns | 0.344 ns slow, 0.161 ns fast | 0.380 ns slow, 0.154 ns fast | 0.344 ns slow, 0.161 ns fast |
 | Last pixel to last calibrated point | <= 600 cycles | 563 | 564 | 563 |
 | profile_rate_ratio | <= 1.0 | 1.0 (10,752 cycles at 20 rows) | 1.0 (21,504 cycles at 20 rows) | 1.0 (10,752 cycles at 20 rows) |
 | Full scan, 16 chains | every flop | 11,304 flops, shift simulated | 7,885 flops, shift simulated | 11,324 flops, chains of 749 or 750 and 86, shift simulated |
