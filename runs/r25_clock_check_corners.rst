@@ -41,8 +41,9 @@ once, in ``flow/config.mk``, so that a change reruns the stage reports, and
 the views take them from there.
 
 * ``scripts/check_clock_tree.tcl`` runs in OpenROAD on the final DEF with
-  the views' slow and fast SPEF files, the same extraction that sign-off
-  and the chip's timing use, read for each corner alone. It fails unless
+  the views' slow and fast SPEF files, which the chip times and which are
+  extracted and scaled as sign-off extracts and scales, read for each
+  corner alone. It fails unless
   each file's ``*C_UNIT`` carries its corner's factor. Given the nominal
   file as the slow one, it failed as below.
 * ``flow/stage_report.tcl`` writes the extraction of a routed stage as
@@ -63,8 +64,9 @@ the views take them from there.
 The three final layouts were rebuilt from commit 5a5fc36 to their released
 DEFs (47b9eb5c, f993a12e, d53c757a) and checked three ways in ``func``
 mode: by the old check, by the new script with the nominal SPEF at both
-corners, and by the new script with the corner SPEF files. The ``shift``
-mode gave the same figures in every case. The table gives insertion, skew
+corners, and by the new script with the corner SPEF files. The old and
+the new check also ran in ``shift`` mode and gave the same figures as in
+``func``. The table gives insertion, skew
 and mean flop arrival in ns.
 
 =========== ====== ========================= ========================= =========================
